@@ -1,0 +1,1049 @@
+`timescale 1ns/1ps
+
+module delavan_tb;
+
+  localparam int FRAME_BEATS = 169;
+  localparam int DATA_BEATS = 256;
+  localparam int IN_DEPTH = 1 << 17;
+  localparam int EXP_DEPTH = 1 << 16;
+  localparam int MAX_FRAMES = 1024;
+  localparam int REPORT_LIMIT = 10;
+  localparam longint STALL_LIMIT = 40000;
+  localparam longint FRAME_CYCLES_LIMIT = 640;
+  localparam longint LINE_BEATS = 257;
+  localparam longint LINE_CYCLES = 640;
+  localparam longint LINE_SLACK = 64;
+  localparam longint CLEAR_MIN = 256;
+  localparam longint CLEAR_MAX = 300;
+  localparam int FRAMES_IN_BLOCK = 6;
+  localparam int BIST_READY_LIMIT = 20000;
+  localparam int READ_QUEUE = 64;
+  localparam real OUT_PERIOD = 8.0;
+  localparam real OUT_PHASE = 1.37;
+
+  localparam int PACE_FULL = 0;
+  localparam int PACE_RANDOM = 1;
+  localparam int PACE_LINE = 2;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        clk_out = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_out_n = 1'b1;
+  logic        in_valid = 1'b0;
+  logic [31:0] in_data = '0;
+  logic        in_first = 1'b0;
+  logic        in_lost = 1'b0;
+  wire         in_ready;
+  wire         out_valid;
+  logic        out_ready = 1'b0;
+  wire  [31:0] out_data;
+  wire         out_first;
+  wire         out_last;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+  logic        bist_en = 1'b0;
+  wire         bist_ready;
+  logic [3:0]  bist_sel = '0;
+  logic [7:0]  bist_addr = '0;
+  logic [31:0] bist_wdata = '0;
+  logic        bist_we = 1'b0;
+  logic        bist_re = 1'b0;
+  wire  [31:0] bist_rdata;
+
+  delavan dut (
+    .clk_core   (clk_core),
+    .clk_out    (clk_out),
+    .rst_core_n (rst_core_n),
+    .rst_out_n  (rst_out_n),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_data    (in_data),
+    .in_first   (in_first),
+    .in_lost    (in_lost),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_data   (out_data),
+    .out_first  (out_first),
+    .out_last   (out_last),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .bist_en    (bist_en),
+    .bist_ready (bist_ready),
+    .bist_sel   (bist_sel),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_we    (bist_we),
+    .bist_re    (bist_re),
+    .bist_rdata (bist_rdata)
+  );
+
+  // run settings
+  string test_name = "";
+  real   core_period = 7.1428;
+  int    seed = 1;
+  int    pacing = PACE_FULL;
+  bit    out_random_stalls = 1'b0;
+  bit    out_long_stalls = 1'b0;
+  bit    core_reset_test = 1'b0;
+  bit    out_reset_test = 1'b0;
+  bit    bist_test = 1'b0;
+  bit    measure_figure = 1'b0;
+  string figure_name = "";
+  longint cycle_limit = 0;
+
+  // case files
+  logic [35:0] in_lines [IN_DEPTH];
+  logic [35:0] expected_lines [EXP_DEPTH];
+  int          frame_of_beat [IN_DEPTH];
+  int          in_beats = 0;
+  int          frame_total = 0;
+
+  // core edge samples
+  longint      core_cycle = 0;
+  logic [3:0]  request_sel = '0;
+  logic [7:0]  request_addr = '0;
+  logic [31:0] request_wdata = '0;
+  logic        request_we = 1'b0;
+  logic        request_re = 1'b0;
+  bit          request_granted = 1'b0;
+  bit          bist_active = 1'b0;
+  int          bist_en_high_cycles = 0;
+  int          bist_en_low_cycles = 0;
+  int          bist_exits = 0;
+  longint      bist_exit_cycle = 0;
+
+  // output edge samples
+  longint out_cycle = 0;
+  longint out_edge_core_cycle = 0;
+  int     core_reset_edges = 1000;
+  int     core_resets_seen = 0;
+
+  // core domain state
+  bit     core_checks_on = 1'b0;
+  int     core_reset_left = 0;
+  int     core_reset_count = 0;
+  int     core_resets_served = 0;
+  bit     in_ready_seen = 1'b0;
+  bit     bist_ready_seen = 1'b0;
+  int     in_index = 0;
+  int     data_left = 0;
+  longint in_sent = 0;
+  longint in_progress_cycle = 0;
+  int     accepted_frame [MAX_FRAMES];
+  int     accepted_total = 0;
+  int     accepted_since_reset = 0;
+  longint line_start = -1;
+  bit     line_failed = 1'b0;
+  int     input_stall = 0;
+  int     input_stall_max = 0;
+  bit     clear_watch = 1'b0;
+  longint clear_from = 0;
+  string  clear_cause = "";
+  int     bist_exits_served = 0;
+  bit     block_full_reported = 1'b0;
+
+  // memory test model
+  logic [31:0] shadow_data [10][256];
+  logic [31:0] shadow_known [10][256];
+  logic [31:0] shadow_mask = '1;
+  longint      read_cycle [READ_QUEUE];
+  logic [31:0] read_value [READ_QUEUE];
+  logic [31:0] read_known [READ_QUEUE];
+  int          read_sel [READ_QUEUE];
+  int          read_addr [READ_QUEUE];
+  int          read_head = 0;
+  int          read_tail = 0;
+  logic [31:0] rdata_expected = '0;
+  logic [31:0] rdata_known = '0;
+  string       rdata_source = "";
+  bit          rdata_tracking = 1'b0;
+  longint      rdata_baseline_at = -1;
+  bit          granted_before = 1'b0;
+  int          bist_reads_checked = 0;
+
+  // output domain state
+  int          out_reset_left = 0;
+  int          out_reset_count = 0;
+  longint      out_reset_release = 0;
+  bit          out_valid_seen = 1'b0;
+  bit          out_first_seen = 1'b0;
+  bit          out_last_seen = 1'b0;
+  logic [31:0] out_data_seen = '0;
+  int          out_next = 0;
+  int          out_beat = 0;
+  int          out_frame = -1;
+  int          out_alternate = -1;
+  bit          skip_allowed = 1'b0;
+  logic [33:0] frame_buffer [FRAME_BEATS];
+  int          frames_checked = 0;
+  int          frames_dropped = 0;
+  longint      frame_done_cycle [MAX_FRAMES];
+  longint      out_progress_cycle = 0;
+  int          idle_cycles = 0;
+  int          core_resets_closed = 0;
+  int          core_reset_requests = 0;
+  int          stall_left = 0;
+  int          long_stall_left = 0;
+  int          long_stalls_done = 0;
+
+  int main_errors = 0;
+  int core_errors = 0;
+  int out_errors = 0;
+  int mismatch_reports = 0;
+
+  task automatic main_error(input string text);
+    main_errors++;
+    if (main_errors <= 20) $display("error: %t: %s", $realtime, text);
+  endtask
+
+  task automatic core_error(input string text);
+    core_errors++;
+    if (core_errors <= 20) $display("error: %t: core cycle %0d: %s", $realtime, core_cycle, text);
+  endtask
+
+  task automatic out_error(input string text);
+    out_errors++;
+    if (out_errors <= 20) $display("error: %t: %s", $realtime, text);
+  endtask
+
+  // bist_* change only at falling edges and are read here, half a cycle later
+  always @(posedge clk_core) begin
+    core_cycle = core_cycle + 1;
+    request_sel = bist_sel;
+    request_addr = bist_addr;
+    request_wdata = bist_wdata;
+    request_we = bist_we;
+    request_re = bist_re;
+    request_granted = bist_active;
+    if (bist_en) begin
+      bist_en_high_cycles = bist_en_high_cycles + 1;
+      bist_en_low_cycles = 0;
+    end else begin
+      if (bist_en_high_cycles > 0) begin
+        bist_exits = bist_exits + 1;
+        bist_exit_cycle = core_cycle;
+      end
+      bist_en_high_cycles = 0;
+      bist_en_low_cycles = bist_en_low_cycles + 1;
+    end
+  end
+
+  always @(posedge clk_out) begin
+    out_cycle = out_cycle + 1;
+    out_edge_core_cycle = core_cycle;
+    if (core_reset_count != core_resets_seen) begin
+      core_resets_seen = core_reset_count;
+      core_reset_edges = 1;
+    end else if (core_reset_edges < 1000) begin
+      core_reset_edges = core_reset_edges + 1;
+    end
+  end
+
+  always @(negedge clk_core) core_step();
+
+  task automatic core_step();
+    bit transfer;
+    transfer = in_valid && in_ready_seen;
+
+    if (core_reset_count == 0) begin
+      assert_core_reset(12);
+      transfer = 1'b0;
+    end else if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_core_n = 1'b1;
+        clear_watch = 1'b1;
+        clear_from = core_cycle;
+        clear_cause = "core reset release";
+        rdata_baseline_at = core_cycle + 6;
+      end
+    end
+
+    if (transfer) accept_beat();
+    if (in_valid && !transfer) input_stall++;
+    else input_stall = 0;
+    if (input_stall > input_stall_max) input_stall_max = input_stall;
+
+    if (core_checks_on) begin
+      core_checks();
+      bist_model_step();
+    end
+    core_checks_on = 1'b1;
+
+    if (want_core_reset()) assert_core_reset(8);
+
+    drive_input(transfer);
+    in_ready_seen = in_ready;
+    bist_ready_seen = bist_ready;
+    if (!rst_core_n) begin
+      in_ready_seen = 1'b0;
+      bist_ready_seen = 1'b0;
+    end
+  endtask
+
+  task automatic assert_core_reset(input int cycles);
+    rst_core_n = 1'b0;
+    core_reset_left = cycles;
+    core_reset_count++;
+    if (core_reset_count > 1) begin
+      $display("note: %t: rst_core_n asserted, %0d frames accepted so far", $realtime, accepted_total);
+      if (data_left > 0) begin
+        $display("note: frame %0d cut by the core reset with %0d data beats left", accepted_frame[accepted_total - 1],
+                 data_left);
+        in_index += data_left;
+        data_left = 0;
+      end
+    end
+    accepted_since_reset = 0;
+    shadow_mask = '1;
+    read_head = read_tail;
+    rdata_tracking = 1'b0;
+    rdata_baseline_at = -1;
+    clear_watch = 1'b0;
+    in_ready_seen = 1'b0;
+    bist_ready_seen = 1'b0;
+  endtask
+
+  function automatic bit want_core_reset();
+    if (!rst_core_n || !core_reset_test) return 1'b0;
+    if (core_reset_requests != core_resets_served) begin
+      core_resets_served = core_reset_requests;
+      return 1'b1;
+    end
+    // second reset with a frame half received and one decoding
+    return core_reset_count == 2 && accepted_since_reset >= 2 && data_left == DATA_BEATS - 100;
+  endfunction
+
+  task automatic accept_beat();
+    logic [35:0] beat;
+    beat = in_lines[in_index];
+    in_sent++;
+    in_progress_cycle = core_cycle;
+    if (line_start < 0) line_start = core_cycle;
+    if (bist_ready_seen) core_error("input beat accepted while bist_ready is high");
+    if (data_left > 0) begin
+      data_left--;
+    end else begin
+      if (bist_en_high_cycles > 3)
+        core_error($sformatf("packet beat %0d accepted while test access is requested", in_index));
+      if (beat[34]) begin
+        accepted_frame[accepted_total] = frame_of_beat[in_index];
+        accepted_total++;
+        accepted_since_reset++;
+        data_left = DATA_BEATS;
+      end
+    end
+    in_index++;
+  endtask
+
+  task automatic core_checks();
+    int in_block;
+    longint rise;
+    if ($isunknown(in_ready)) core_error("in_ready is unknown");
+    if ($isunknown(bist_ready)) core_error("bist_ready is unknown");
+    if (!rst_core_n && in_ready !== 1'b0) core_error("in_ready high while rst_core_n is asserted");
+    if (!rst_core_n && bist_ready !== 1'b0) core_error("bist_ready high while rst_core_n is asserted");
+    if (bist_ready === 1'b1 && bist_en_low_cycles >= 3) core_error("bist_ready high without bist_en");
+
+    // erasure-flag clear after reset and after test access
+    if (bist_exits != bist_exits_served) begin
+      bist_exits_served = bist_exits;
+      clear_watch = 1'b1;
+      clear_from = bist_exit_cycle;
+      clear_cause = "the end of test access";
+    end
+    if (clear_watch && rst_core_n) begin
+      rise = core_cycle - clear_from;
+      if (in_ready === 1'b1) begin
+        if (rise < CLEAR_MIN)
+          core_error($sformatf("in_ready rose %0d cycles after %s, before a 256-word clear", rise, clear_cause));
+        clear_watch = 1'b0;
+      end else if (rise > CLEAR_MAX) begin
+        core_error($sformatf("in_ready still low %0d cycles after %s", rise, clear_cause));
+        clear_watch = 1'b0;
+      end
+    end
+
+    // six covers four slots, part of a frame in the output FIFO and a header in the skid buffer
+    in_block = accepted_total - out_next;
+    if (in_block > FRAMES_IN_BLOCK && !block_full_reported) begin
+      core_error($sformatf("%0d frames accepted and not yet sent", in_block));
+      block_full_reported = 1'b1;
+    end
+
+    if (pacing == PACE_LINE && line_start >= 0 && in_index < in_beats && !line_failed)
+      if (line_due(core_cycle + 1) - in_sent > LINE_SLACK) begin
+        core_error($sformatf("source %0d beats behind the line rate at beat %0d",
+                             line_due(core_cycle + 1) - in_sent, in_index));
+        line_failed = 1'b1;
+      end
+  endtask
+
+  function automatic longint line_due(input longint cycle);
+    return ((cycle - line_start) * LINE_BEATS) / LINE_CYCLES + 1;
+  endfunction
+
+  task automatic drive_input(input bit transfer);
+    bit offer;
+    offer = 1'b0;
+    if (in_index < in_beats) begin
+      case (pacing)
+        PACE_RANDOM: offer = (in_valid && !transfer) || ($urandom_range(5) != 0);
+        PACE_LINE: offer = line_start < 0 || in_sent < line_due(core_cycle + 1);
+        default: offer = 1'b1;
+      endcase
+      {in_lost, in_first, in_data} = in_lines[in_index][33:0];
+    end else begin
+      {in_lost, in_first, in_data} = '0;
+    end
+    in_valid = offer;
+  endtask
+
+  // memory test model, request sampled at the last rising edge
+  task automatic bist_model_step();
+    logic [31:0] value;
+    logic [31:0] known;
+    if (request_granted && !granted_before) begin
+      for (int m = 0; m < 10; m++)
+        for (int a = 0; a < 256; a++) begin
+          shadow_data[m][a] = '0;
+          shadow_known[m][a] = m >= 8 ? '1 : '0;
+        end
+    end
+    granted_before = request_granted;
+
+    if (request_granted && (request_we || request_re)) begin
+      if (!bist_ready_seen) core_error("memory test request made while bist_ready is low");
+      if (request_we) begin
+        bist_write_model(request_sel, request_addr, request_wdata);
+      end else begin
+        bist_read_model(request_sel, request_addr, value, known);
+        if (read_tail - read_head >= READ_QUEUE) core_error("read queue overflow in the bench");
+        read_cycle[read_tail % READ_QUEUE] = core_cycle;
+        read_value[read_tail % READ_QUEUE] = value;
+        read_known[read_tail % READ_QUEUE] = known;
+        read_sel[read_tail % READ_QUEUE] = int'(request_sel);
+        read_addr[read_tail % READ_QUEUE] = int'(request_addr);
+        read_tail++;
+      end
+    end
+
+    // data appears after the fourth rising edge and holds until the next read
+    while (read_head != read_tail && read_cycle[read_head % READ_QUEUE] + 4 <= core_cycle) begin
+      rdata_expected = read_value[read_head % READ_QUEUE];
+      rdata_known = read_known[read_head % READ_QUEUE];
+      rdata_source = $sformatf("read of target %0d address %0d sampled at cycle %0d", read_sel[read_head % READ_QUEUE],
+                               read_addr[read_head % READ_QUEUE], read_cycle[read_head % READ_QUEUE]);
+      rdata_tracking = 1'b1;
+      bist_reads_checked++;
+      read_head++;
+    end
+    if (rdata_baseline_at >= 0 && core_cycle >= rdata_baseline_at) begin
+      rdata_expected = bist_rdata;
+      rdata_known = '1;
+      rdata_source = "value held since reset";
+      rdata_tracking = 1'b1;
+      rdata_baseline_at = -1;
+    end
+    if (rdata_tracking && rst_core_n && ((bist_rdata ^ rdata_expected) & rdata_known) != 0)
+      core_error($sformatf("bist_rdata %h, expected %h (known bits %h) from the %s", bist_rdata, rdata_expected,
+                           rdata_known, rdata_source));
+  endtask
+
+  function automatic int macro_of(input logic [3:0] sel);
+    if (sel <= 4'd7) return int'(sel);
+    if (sel == 4'd8 || sel == 4'd11) return 8;
+    if (sel == 4'd9 || sel == 4'd12) return 9;
+    return -1;
+  endfunction
+
+  task automatic bist_write_model(input logic [3:0] sel, input logic [7:0] addr, input logic [31:0] wdata);
+    int m;
+    logic [31:0] mask;
+    m = macro_of(sel);
+    if (sel == 4'd10) begin
+      shadow_mask = wdata;
+    end else if (m >= 0) begin
+      mask = m < 8 ? (shadow_mask & 32'h0000_ffff) : shadow_mask;
+      shadow_data[m][addr] = (shadow_data[m][addr] & ~mask) | (wdata & mask);
+      shadow_known[m][addr] = shadow_known[m][addr] | mask;
+    end
+  endtask
+
+  task automatic bist_read_model(input logic [3:0] sel, input logic [7:0] addr, output logic [31:0] value,
+                                 output logic [31:0] known);
+    int m;
+    m = macro_of(sel);
+    if (sel == 4'd10) begin
+      value = shadow_mask;
+      known = '1;
+    end else if (m >= 0) begin
+      value = shadow_data[m][addr];
+      known = shadow_known[m][addr] | (m < 8 ? 32'hffff_0000 : 32'h0);
+    end else begin
+      value = '0;
+      known = '1;
+    end
+  endtask
+
+  always @(negedge clk_out) out_step();
+
+  task automatic out_step();
+    bit transfer;
+    transfer = out_valid_seen && out_ready;
+
+    if (out_reset_count == 0) begin
+      assert_out_reset(10);
+      transfer = 1'b0;
+    end else if (out_reset_left > 0) begin
+      out_reset_left--;
+      if (out_reset_left == 0) begin
+        rst_out_n = 1'b1;
+        out_reset_release = out_cycle;
+      end
+    end
+
+    // every frame in the block is lost once the output domain has seen the core reset
+    if (core_resets_closed != core_resets_seen && core_reset_edges >= 5) begin
+      core_resets_closed = core_resets_seen;
+      abandon_frame("core reset");
+      if (accepted_total > out_next)
+        $display("note: frames %0d to %0d dropped at the core reset", accepted_frame[out_next],
+                 accepted_frame[accepted_total - 1]);
+      frames_dropped += accepted_total - out_next;
+      out_next = accepted_total;
+      skip_allowed = 1'b0;
+    end
+
+    if (transfer) take_beat();
+
+    if (out_reset_count > 0 && core_reset_count > 0) out_checks();
+
+    if (out_beat == 0 && !out_valid) idle_cycles++;
+    else idle_cycles = 0;
+
+    out_triggers();
+    drive_out_ready();
+
+    out_valid_seen = out_valid;
+    out_first_seen = out_first;
+    out_last_seen = out_last;
+    out_data_seen = out_data;
+    if (!rst_out_n) out_valid_seen = 1'b0;
+  endtask
+
+  task automatic assert_out_reset(input int cycles);
+    rst_out_n = 1'b0;
+    out_reset_left = cycles;
+    out_reset_count++;
+    skip_allowed = 1'b0;
+    if (out_reset_count > 1) begin
+      $display("note: %t: rst_out_n asserted at beat %0d of the output stream", $realtime, out_beat);
+      // the core may already be reading the next frame
+      if (out_beat > 0) skip_allowed = FRAME_BEATS - out_beat <= 24;
+      else skip_allowed = 1'b1;
+      abandon_frame("output reset");
+    end
+    out_valid_seen = 1'b0;
+  endtask
+
+  task automatic out_triggers();
+    if (out_reset_test && rst_out_n) begin
+      if (out_reset_count == 1 && out_next == 2 && out_beat == 60) assert_out_reset(4);
+      else if (out_reset_count == 2 && frames_checked >= 5 && idle_cycles >= 20 && out_cycle - out_reset_release > 50)
+        assert_out_reset(3);
+    end
+    if (core_reset_test && core_reset_requests == 0 && out_next == 2 && out_beat == 80)
+      core_reset_requests++;
+  endtask
+
+  task automatic drive_out_ready();
+    if (long_stall_left > 0) begin
+      long_stall_left--;
+      out_ready = 1'b0;
+    end else if (out_long_stalls && long_stalls_done == 0 && out_next == 1 && out_beat == 30) begin
+      long_stall_left = 4000;
+      long_stalls_done++;
+      out_ready = 1'b0;
+    end else if (out_long_stalls && long_stalls_done == 1 && out_next == 4 && out_beat == 100) begin
+      long_stall_left = 6000;
+      long_stalls_done++;
+      out_ready = 1'b0;
+    end else if (out_long_stalls && long_stalls_done == 2 && frames_checked >= 7 && out_beat == 0 && out_valid) begin
+      long_stall_left = 3000;
+      long_stalls_done++;
+      out_ready = 1'b0;
+    end else if (out_random_stalls) begin
+      if (stall_left > 0) begin
+        stall_left--;
+        out_ready = 1'b0;
+      end else if ($urandom_range(7) == 0) begin
+        stall_left = $urandom_range(5);
+        out_ready = 1'b0;
+      end else begin
+        out_ready = 1'b1;
+      end
+    end else begin
+      out_ready = 1'b1;
+    end
+  endtask
+
+  task automatic out_checks();
+    bit exempt;
+    if ($isunknown(out_valid)) out_error("out_valid is unknown");
+    if (out_valid === 1'b1 && $isunknown({out_data, out_first, out_last}))
+      out_error("out_data, out_first or out_last unknown while out_valid is high");
+    if (!rst_out_n && out_valid !== 1'b0) out_error("out_valid high while rst_out_n is asserted");
+    if (!rst_core_n && core_reset_edges >= 4 && out_valid !== 1'b0)
+      out_error($sformatf("out_valid still high %0d clk_out edges into the core reset", core_reset_edges));
+
+    exempt = !rst_out_n || !rst_core_n || core_reset_edges <= 6;
+    if (out_valid_seen && !out_ready && !exempt) begin
+      if (out_valid !== 1'b1)
+        out_error($sformatf("out_valid fell without a transfer at beat %0d of the output stream", out_beat));
+      else if ({out_data, out_first, out_last} !== {out_data_seen, out_first_seen, out_last_seen})
+        out_error($sformatf("output beat changed while waiting for out_ready: %h to %h", out_data_seen, out_data));
+    end
+  endtask
+
+  task automatic take_beat();
+    out_progress_cycle = out_edge_core_cycle;
+    if (out_first_seen && out_beat > 0) begin
+      out_error($sformatf("out_first at beat %0d of frame %0d", out_beat, out_frame));
+      abandon_frame("a new out_first");
+    end
+    if (out_beat == 0) begin
+      if (out_next >= accepted_total) begin
+        out_error($sformatf("beat outside a frame: out_data %h out_first %b out_last %b", out_data_seen,
+                            out_first_seen, out_last_seen));
+        return;
+      end
+      out_frame = accepted_frame[out_next];
+      out_alternate = skip_allowed && out_next + 1 < accepted_total ? accepted_frame[out_next + 1] : -1;
+    end
+    frame_buffer[out_beat] = {out_last_seen, out_first_seen, out_data_seen};
+    out_beat++;
+    if (out_beat == FRAME_BEATS) complete_frame();
+  endtask
+
+  function automatic int compare_frame(input int frame, input int beats, input bit report);
+    int differ;
+    logic [33:0] expected;
+    differ = 0;
+    for (int b = 0; b < beats; b++) begin
+      expected = expected_lines[frame * FRAME_BEATS + b][33:0];
+      if (frame_buffer[b] !== expected) begin
+        differ++;
+        if (report && mismatch_reports < REPORT_LIMIT) begin
+          mismatch_reports++;
+          $display("mismatch: frame %0d beat %0d: out_data %h out_first %b out_last %b, expected %h %b %b", frame, b,
+                   frame_buffer[b][31:0], frame_buffer[b][32], frame_buffer[b][33], expected[31:0], expected[32],
+                   expected[33]);
+        end
+      end
+    end
+    return differ;
+  endfunction
+
+  task automatic complete_frame();
+    int differ;
+    int chosen;
+    chosen = out_frame;
+    differ = compare_frame(out_frame, FRAME_BEATS, 1'b0);
+    if (differ != 0 && out_alternate >= 0 && compare_frame(out_alternate, FRAME_BEATS, 1'b0) == 0) begin
+      $display("note: frame %0d dropped at the output reset, frame %0d follows", out_frame, out_alternate);
+      frames_dropped++;
+      out_next++;
+      chosen = out_alternate;
+      differ = 0;
+    end
+    if (differ != 0) begin
+      void'(compare_frame(out_frame, FRAME_BEATS, 1'b1));
+      out_error($sformatf("frame %0d: %0d of %0d beats differ", out_frame, differ, FRAME_BEATS));
+    end
+    frame_done_cycle[chosen] = out_edge_core_cycle;
+    frames_checked++;
+    out_next++;
+    out_beat = 0;
+    skip_allowed = 1'b0;
+  endtask
+
+  task automatic abandon_frame(input string cause);
+    int differ;
+    if (out_beat == 0) return;
+    differ = compare_frame(out_frame, out_beat, 1'b1);
+    if (differ != 0)
+      out_error($sformatf("frame %0d: %0d of the %0d beats sent before the %s differ", out_frame, differ, out_beat,
+                          cause));
+    $display("note: frame %0d dropped at the %s after %0d beats", out_frame, cause, out_beat);
+    frames_dropped++;
+    out_next++;
+    out_beat = 0;
+  endtask
+
+  // case files
+  task automatic load_cases();
+    string in_path;
+    string expected_path;
+    int expected_count;
+    int left;
+    logic [35:0] line;
+    in_path = {"tests/cases/", test_name, ".in.hex"};
+    expected_path = {"tests/cases/", test_name, ".exp.hex"};
+    for (int i = 0; i < IN_DEPTH; i++) begin
+      in_lines[i] = '0;
+      frame_of_beat[i] = -1;
+    end
+    for (int i = 0; i < EXP_DEPTH; i++) expected_lines[i] = '0;
+    $readmemh(in_path, in_lines);
+    $readmemh(expected_path, expected_lines);
+
+    // $readmemh only warns about a missing file, and the end marker shows that the file was read
+    in_beats = -1;
+    for (int i = 0; i < IN_DEPTH && in_beats < 0; i++)
+      if (in_lines[i][35] === 1'b1) in_beats = i;
+    expected_count = -1;
+    for (int i = 0; i < EXP_DEPTH && expected_count < 0; i++)
+      if (expected_lines[i][35] === 1'b1) expected_count = i;
+    if (in_beats < 0 || expected_count < 0) begin
+      main_error($sformatf("no end marker in %s or %s", in_path, expected_path));
+      return;
+    end
+    if (in_lines[in_beats] !== 36'h8_0000_0000 || expected_lines[expected_count] !== 36'h8_0000_0000)
+      main_error("end marker is not 800000000");
+
+    left = 0;
+    for (int i = 0; i < in_beats; i++) begin
+      line = in_lines[i];
+      if ($isunknown(line)) main_error($sformatf("%s line %0d is unreadable", in_path, i));
+      if (left > 0) begin
+        if (line[34]) main_error($sformatf("%s beat %0d marked as a header inside a frame", in_path, i));
+        left--;
+      end else if (line[34]) begin
+        if (!line[32] || line[31:24] != 8'ha5)
+          main_error($sformatf("%s beat %0d marked as a header is not a frame header", in_path, i));
+        frame_of_beat[i] = frame_total;
+        frame_total++;
+        left = DATA_BEATS;
+      end else if (line[32] && line[31:24] == 8'ha5) begin
+        main_error($sformatf("%s beat %0d is a frame header without the marker", in_path, i));
+      end
+    end
+    if (left > 0) main_error($sformatf("%s ends inside a frame", in_path));
+    if (frame_total == 0 || frame_total > MAX_FRAMES)
+      main_error($sformatf("%s holds %0d frames", in_path, frame_total));
+    if (expected_count != frame_total * FRAME_BEATS)
+      main_error($sformatf("%s holds %0d beats for %0d frames", expected_path, expected_count, frame_total));
+    for (int i = 0; i < expected_count; i++) begin
+      line = expected_lines[i];
+      if ($isunknown(line) || line[34] || line[32] != (i % FRAME_BEATS == 0) ||
+          line[33] != (i % FRAME_BEATS == FRAME_BEATS - 1))
+        main_error($sformatf("%s line %0d has wrong flags", expected_path, i));
+    end
+    $display("case %s: %0d input beats, %0d frames", test_name, in_beats, frame_total);
+  endtask
+
+  // memory test access
+  task automatic bist_cycle(input logic [3:0] sel, input logic [7:0] addr, input logic [31:0] wdata, input bit we,
+                            input bit re);
+    bist_sel = sel;
+    bist_addr = addr;
+    bist_wdata = wdata;
+    bist_we = we;
+    bist_re = re;
+    @(negedge clk_core);
+    bist_we = 1'b0;
+    bist_re = 1'b0;
+  endtask
+
+  task automatic bist_write(input logic [3:0] sel, input logic [7:0] addr, input logic [31:0] wdata);
+    bist_cycle(sel, addr, wdata, 1'b1, 1'b0);
+  endtask
+
+  task automatic bist_read(input logic [3:0] sel, input logic [7:0] addr);
+    bist_cycle(sel, addr, '0, 1'b0, 1'b1);
+  endtask
+
+  function automatic logic [31:0] pattern(input int target, input int addr);
+    logic [31:0] x;
+    x = (target * 256 + addr + 1) * 32'h9e37_79b1;
+    return x ^ (x >> 15);
+  endfunction
+
+  task automatic bist_enter(input bit busy);
+    int waited;
+    int outstanding;
+    longint start;
+    start = core_cycle;
+    bist_en = 1'b1;
+    repeat (3) @(negedge clk_core);
+    // with a frame still arriving access cannot be granted yet, and both requests must be ignored
+    if (busy) begin
+      if (bist_ready !== 1'b0) main_error("bist_ready high while a frame is arriving");
+      bist_write(4'd10, 8'd0, 32'h0);
+      bist_read(4'd10, 8'd0);
+    end
+    waited = 0;
+    while (bist_ready !== 1'b1 && waited < BIST_READY_LIMIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (bist_ready !== 1'b1) begin
+      main_error($sformatf("bist_ready not high %0d cycles after bist_en", BIST_READY_LIMIT));
+      finish_run();
+    end
+    outstanding = (accepted_total - out_next) * FRAME_BEATS - out_beat;
+    $display("note: %t: bist_ready %0d cycles after bist_en, %0d output beats outstanding", $realtime,
+             core_cycle - start, outstanding);
+    if (outstanding > 24) main_error($sformatf("bist_ready high with %0d output beats outstanding", outstanding));
+    bist_active = 1'b1;
+    @(negedge clk_core);
+  endtask
+
+  task automatic bist_leave();
+    repeat (6) @(negedge clk_core);
+    bist_active = 1'b0;
+    bist_en = 1'b0;
+    repeat (3) @(negedge clk_core);
+    if (bist_ready !== 1'b0) main_error("bist_ready still high three cycles after bist_en fell");
+  endtask
+
+  task automatic read_flags_clear();
+    bist_read(4'd10, 8'd0);
+    for (int a = 0; a < 256; a++) bist_read(a < 128 ? 4'd8 : 4'd11, 8'(a));
+    for (int a = 0; a < 256; a++) bist_read(a < 128 ? 4'd12 : 4'd9, 8'(a));
+  endtask
+
+  task automatic memory_test();
+    logic [3:0] write_sel [10];
+    logic [3:0] read_sel_of [10];
+    logic [3:0] masked_sel [12];
+    write_sel = '{4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd12};
+    read_sel_of = '{4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd11, 4'd9};
+    masked_sel = '{4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd11, 4'd12};
+
+    read_flags_clear();
+
+    // every word of every macro, then its complement
+    for (int pass = 0; pass < 2; pass++)
+      for (int m = 0; m < 10; m++) begin
+        for (int a = 0; a < 256; a++)
+          bist_write(pass == 0 ? write_sel[m] : read_sel_of[m], 8'(a), pass == 0 ? pattern(m, a) : ~pattern(m, a));
+        for (int a = 0; a < 256; a++) bist_read(pass == 0 ? read_sel_of[m] : write_sel[m], 8'(a));
+      end
+
+    // read in the cycle after a write
+    for (int m = 0; m < 12; m++)
+      for (int a = 0; a < 4; a++) begin
+        bist_write(masked_sel[m], 8'(a * 67 + m), pattern(m + 20, a));
+        bist_read(masked_sel[m], 8'(a * 67 + m));
+      end
+
+    // masked writes
+    bist_write(4'd10, 8'd0, 32'h5a3c_96f0);
+    bist_read(4'd10, 8'd0);
+    for (int m = 0; m < 12; m++)
+      for (int a = 0; a < 8; a++) bist_write(masked_sel[m], 8'(a * 31 + 5), $urandom);
+    bist_write(4'd10, 8'd0, 32'hffff_0000);
+    bist_read(4'd10, 8'd0);
+    for (int m = 0; m < 12; m++)
+      for (int a = 0; a < 8; a++) bist_write(masked_sel[m], 8'(a * 31 + 9), $urandom);
+    bist_write(4'd10, 8'd0, 32'h0000_8001);
+    for (int m = 0; m < 12; m++)
+      for (int a = 0; a < 8; a++) bist_write(masked_sel[m], 8'(a * 31 + 13), $urandom);
+    bist_write(4'd10, 8'd0, 32'hffff_ffff);
+    bist_read(4'd10, 8'd0);
+    for (int m = 0; m < 12; m++)
+      for (int a = 0; a < 8; a++) begin
+        bist_read(masked_sel[m], 8'(a * 31 + 5));
+        bist_read(masked_sel[m], 8'(a * 31 + 9));
+        bist_read(masked_sel[m], 8'(a * 31 + 13));
+      end
+
+    // a write with a read is only a write
+    bist_cycle(4'd3, 8'd7, 32'h0000_1234, 1'b1, 1'b1);
+    repeat (5) @(negedge clk_core);
+    bist_cycle(4'd9, 8'd200, 32'h8765_4321, 1'b1, 1'b1);
+    repeat (5) @(negedge clk_core);
+    bist_read(4'd3, 8'd7);
+    bist_read(4'd12, 8'd200);
+
+    // unused targets
+    for (int sel = 13; sel < 16; sel++) begin
+      bist_write(4'(sel), 8'd1, 32'hffff_ffff);
+      bist_read(4'd5, 8'd1);
+      bist_read(4'(sel), 8'd1);
+    end
+    bist_read(4'd8, 8'd1);
+    bist_read(4'd12, 8'd1);
+  endtask
+
+  task automatic bist_program();
+    int trigger;
+    if (frame_total < 3) begin
+      main_error("the bist case needs at least three frames");
+      return;
+    end
+    trigger = frame_total / 2;
+
+    // requests without bist_en are ignored while frame 0 arrives
+    wait (accepted_total >= 1 && data_left > 0 && data_left < 200);
+    @(negedge clk_core);
+    bist_write(4'd10, 8'd0, 32'h0);
+    bist_write(4'd8, 8'd3, 32'hffff_ffff);
+    bist_write(4'd11, 8'd4, 32'hffff_ffff);
+    bist_write(4'd0, 8'd5, 32'h0000_a5a5);
+    bist_read(4'd10, 8'd0);
+    bist_read(4'd8, 8'd3);
+
+    wait (accepted_total > trigger && data_left > 0 && data_left <= DATA_BEATS - 100);
+    @(negedge clk_core);
+    $display("note: %t: bist_en raised with frame %0d half received", $realtime, trigger);
+    bist_enter(1'b1);
+    memory_test();
+    bist_leave();
+  endtask
+
+  task automatic bist_final_check();
+    $display("note: %t: test access after the last frame", $realtime);
+    bist_enter(1'b0);
+    read_flags_clear();
+    bist_leave();
+    repeat (int'(CLEAR_MAX) + 10) @(negedge clk_core);
+  endtask
+
+  // completion
+  task automatic wait_for_completion();
+    do @(negedge clk_core);
+    while (in_index < in_beats || data_left != 0 || out_next < accepted_total || out_beat != 0 || !rst_core_n ||
+           !rst_out_n);
+  endtask
+
+  task automatic watchdog(input string cause);
+    $display("state: input beat %0d of %0d, %0d frames accepted, %0d sent or dropped, output beat %0d", in_index,
+             in_beats, accepted_total, out_next, out_beat);
+    $display("state: in_valid %b in_ready %b out_valid %b out_ready %b bist_en %b bist_ready %b", in_valid, in_ready,
+             out_valid, out_ready, bist_en, bist_ready);
+    $display("BENCH FAIL watchdog: %s, %0d errors before", cause, main_errors + core_errors + out_errors);
+    $finish;
+  endtask
+
+  task automatic final_checks();
+    longint span;
+    longint figure;
+    repeat (1500) @(negedge clk_out);
+    @(negedge clk_core);
+    if (in_ready !== 1'b1) main_error("in_ready low with the block idle");
+    if (out_valid !== 1'b0) main_error("out_valid high after the last frame");
+    if (bist_ready !== 1'b0) main_error("bist_ready high after the run");
+    if (clear_watch) main_error("in_ready never rose after the last clear");
+
+    if (!core_reset_test && accepted_total != frame_total)
+      main_error($sformatf("%0d of %0d frames accepted", accepted_total, frame_total));
+    if (!core_reset_test && !out_reset_test && (frames_checked != frame_total || frames_dropped != 0))
+      main_error($sformatf("%0d of %0d frames received, %0d dropped", frames_checked, frame_total, frames_dropped));
+    if (core_reset_test && core_reset_count != 3) main_error("core reset triggers did not all fire");
+    if (out_reset_test && out_reset_count != 3) main_error("output reset triggers did not all fire");
+    if (out_reset_test && (frames_dropped < 1 || frames_dropped > 3))
+      main_error($sformatf("%0d frames dropped at two output resets", frames_dropped));
+    if (out_long_stalls && long_stalls_done != 3) main_error("long output stalls did not all happen");
+    if (bist_test && bist_reads_checked < 5000)
+      main_error($sformatf("only %0d test reads checked", bist_reads_checked));
+    $display("frames: %0d accepted, %0d checked, %0d dropped; longest input stall %0d cycles", accepted_total,
+             frames_checked, frames_dropped, input_stall_max);
+
+    if (measure_figure) begin
+      if (frame_total < 6 || frame_done_cycle[4] < 0 || frame_done_cycle[frame_total - 1] < 0) begin
+        main_error("frame cycles not measured");
+      end else begin
+        span = longint'(frame_total) - 5;
+        figure = (frame_done_cycle[frame_total - 1] - frame_done_cycle[4] + span - 1) / span;
+        $display("FIGURE %s %0d", figure_name, figure);
+        if (test_name == "workload" && figure > FRAME_CYCLES_LIMIT)
+          main_error($sformatf("%0d cycles a frame, more than %0d", figure, FRAME_CYCLES_LIMIT));
+      end
+    end
+  endtask
+
+  initial begin
+    longint progress;
+    wait (cycle_limit > 0);
+    forever begin
+      repeat (1000) @(negedge clk_core);
+      progress = in_progress_cycle > out_progress_cycle ? in_progress_cycle : out_progress_cycle;
+      if (core_cycle - progress > STALL_LIMIT) watchdog($sformatf("no beat moved for %0d cycles", STALL_LIMIT));
+      if (core_cycle > cycle_limit) watchdog("run time limit reached");
+    end
+  end
+
+  task automatic finish_run();
+    int total;
+    total = main_errors + core_errors + out_errors;
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.1428;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    for (int f = 0; f < MAX_FRAMES; f++) frame_done_cycle[f] = -1;
+
+    case (test_name)
+      "workload": begin
+        measure_figure = 1'b1;
+        figure_name = "frame_cycles";
+      end
+      "linerate": begin
+        pacing = PACE_LINE;
+        measure_figure = 1'b1;
+        figure_name = "linerate_frame_cycles";
+      end
+      "limits", "config": ;
+      "dr2", "heavy": begin
+        pacing = PACE_RANDOM;
+        out_random_stalls = 1'b1;
+      end
+      "core_reset": core_reset_test = 1'b1;
+      "out_reset": out_reset_test = 1'b1;
+      "backpressure": begin
+        out_random_stalls = 1'b1;
+        out_long_stalls = 1'b1;
+      end
+      "bist": bist_test = 1'b1;
+      default: main_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    load_cases();
+    if (main_errors != 0) finish_run();
+    cycle_limit = longint'(in_beats) * 4 + 60000;
+
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #(OUT_PHASE);
+        forever begin
+          clk_out = 1'b1;
+          #(OUT_PERIOD / 2.0);
+          clk_out = 1'b0;
+          #(OUT_PERIOD / 2.0);
+        end
+      end
+    join_none
+
+    if (bist_test) bist_program();
+    wait_for_completion();
+    if (bist_test) bist_final_check();
+    final_checks();
+    finish_run();
+  end
+
+endmodule
