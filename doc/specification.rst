@@ -54,6 +54,8 @@ The decoder of the design follows the Peterson method, which gives exactly this 
 
 Lambda is not normalized, which avoids a division. The value test needs no division either, since a value of 1 means Omega(X) = sigma'(X) and a value of 0 means Omega(X) = 0.
 
+The hardware reaches the same answer by a search that suits a fixed erasure set. Every subset of the erasures is tried as the set of erased bits to invert, in parallel. The syndromes that remain must then show no error, one error (odd parity) or, with at most one erasure, two errors, which are found by solving a quadratic. A subset that leaves a valid answer is accepted. Because the answer of the rule is unique, at most one subset can succeed, and the result is the rule's in every case.
+
 Frame decoding
 --------------
 
@@ -104,7 +106,7 @@ module                 function
 ``delavan``            top level, port registers and the unit instances
 ``input_unit``         skid buffer, packet parsing, configuration, row-slice writes and the arrival decoder
 ``frame_store``        bank wrappers, address generation, read and write rotators and the port arbiter
-``column_decoder``     column syndromes, erasure locator, key equation, 32-position Chien search and values
+``column_decoder``     column syndromes, erasure syndromes, subset search and the one- and two-error solution
 ``row_solver``         32 row syndrome accumulators and ``ROW_LANES`` row lanes
 ``row_lane``           one errors-and-erasures row decoder, shared by the row solver and the arrival decoder
 ``erasure_store``      wrappers of ``ef0`` and ``ef1``, the correction queues, the clear and the slot register file
@@ -141,7 +143,7 @@ signal                 dir    width  meaning
 ``result_changed``     out    6      number of bits in which ``result_data`` differs from ``column_raw``
 =====================  =====  =====  ===============================================================
 
-``locator_ready`` must rise within 6 cycles of ``locator_load``, and ``column_first`` is presented only when it is high. The flag loop, from the last row flag of a row solve to a ready locator, must take at most 8 cycles, and an assertion in ``frame_control`` checks it.
+``locator_ready`` must rise within 6 cycles of ``locator_load`` (the design takes 4), and ``column_first`` is presented only when it is high. After reset ``locator_ready`` is high with an empty locator, and a second load restarts the computation. A locator may be loaded at any time after the first column of a sweep, since the active locator travels with the columns. More than five rows in ``locator_rows`` give a locator with no erasures. The flag loop, from the last row flag of a row solve to a ready locator, must take at most 8 cycles, and an assertion in ``frame_control`` checks it.
 
 Row lane
 ~~~~~~~~
@@ -164,7 +166,7 @@ signal                 dir    width  meaning
 ``erasure_values``     out    5      bit k is 1 when erased column k is to be inverted
 =====================  =====  =====  ===============================================================
 
-The arrival decoder uses one lane with ``erasure_count`` at 0.
+The arrival decoder uses one lane with ``erasure_count`` at 0. ``done`` comes exactly ``ROW_LANE_INTERVAL`` cycles after ``start``. An ``erasure_count`` of 6 or 7 is taken as no erasures, and the erased columns must be distinct. The two error columns come in no set order, the second is 0 when there is one error, and every answer field is 0 on failure.
 
 Row solver
 ~~~~~~~~~~
@@ -190,7 +192,7 @@ signal                   dir    width  meaning
 ``row_flags``            out    32     rows that failed, valid from ``solve_done``
 =======================  =====  =====  ===============================================================
 
-``rows_nonzero`` is valid once the last column of the sweep has been taken. The row solver keeps its accumulators from ``solve_start`` to ``solve_done``. The erasure values of each flagged column are gathered over all rows and offered as one word, after the single-bit error writes of the rows.
+``rows_nonzero`` covers a column from the cycle after it is taken, and a column that arrives with ``sweep_start`` counts in the new sweep. Error writes are offered in row order and the erasure words after them in erasure order. ``row_flags`` holds from ``solve_done`` until the next ``solve_start``, and a ``solve_start`` during a solve restarts it and withdraws any pending offer. The row solver keeps its accumulators from ``solve_start`` to ``solve_done``. The erasure values of each flagged column are gathered over all rows and offered as one word, after the single-bit error writes of the rows.
 
 Frame schedule
 --------------

@@ -16,8 +16,8 @@ module column_decoder (
 
   import gf_pkg::*;
 
-  // A column is solved as in row_lane, by trying every subset of the
-  // erased rows against the remaining syndromes, here all in one cycle.
+  // a column is solved as in row_lane, every subset of the erased rows
+  // being tried against the syndromes, here all in one cycle
 
   typedef struct packed {
     logic [4:0][4:0] row;
@@ -92,7 +92,7 @@ module column_decoder (
       end
   end
 
-  // Two active locators. The first column of a sweep fills the idle one,
+  // two active locators. the first column of a sweep fills the idle one
   // and every column carries the index of its own, so the columns of the
   // sweep before keep theirs while they drain.
   erasure_locator_t bank [2];
@@ -201,7 +201,7 @@ module column_decoder (
       end
   end
 
-  // Remainder after row erasure 0 when the parity is odd. It is the even
+  // remainder after erasure 0 when the parity is odd. it is the even
   // subset for two errors, and each one-error slot adds fixed erasures.
   logic [4:0] even_s1;
   logic [4:0] even_s3;

@@ -73,10 +73,10 @@ package gf_pkg;
     return ^(x & GF8_TRACE_MASK);
   endfunction
 
-  // One root y of y^2 + y = k when the trace of k is 0 (the other root is
-  // y + 1). The field has even degree, so the half trace does not apply and
-  // the root is sum over i < 7 of k^(2^i) times the sum over j > i of
-  // d^(2^j), for a fixed d of trace 1.
+  // one root y of y^2 + y = k when the trace of k is 0, the other being
+  // y + 1. the degree is even, so the half trace does not apply, and y is
+  // the sum over i < 7 of k^(2^i) times the sum over j > i of d^(2^j), for
+  // a fixed d of trace 1.
   function automatic logic [7:0][7:0] gf8_quadratic_basis();
     logic [7:0] odd;
     logic [7:0][7:0] odd_powers;
@@ -135,9 +135,9 @@ package gf_pkg;
     return GF8_INVERSE_CUBE[x];
   endfunction
 
-  // Locator alpha^(254 - c) of column c and its cube, each split into a
-  // low-nibble and a high-nibble factor so that two 16-entry tables and
-  // one multiplier replace a 256-entry table.
+  // locator alpha^(254 - c) of column c and its cube, each the product of
+  // a low-nibble and a high-nibble factor, so that two 16-entry tables and
+  // a multiplier replace a 256-entry table
   function automatic logic [15:0][7:0] gf8_nibble_table(input int scale, input int step, input int offset);
     for (int n = 0; n < 16; n++)
       gf8_nibble_table[n] = GF8_POWER[((scale * (offset - step * n)) % 255 + 255) % 255];
@@ -148,9 +148,9 @@ package gf_pkg;
   localparam logic [15:0][7:0] GF8_CUBE_LOW = gf8_nibble_table(3, 1, 254);
   localparam logic [15:0][7:0] GF8_CUBE_HIGH = gf8_nibble_table(3, 16, 0);
 
-  // The nibble tables are read through a decoder rather than an index, so
-  // that synthesis does not turn them into a memory and move its address
-  // register behind the table.
+  // the nibble tables are read through a decoder, not an index, because
+  // synthesis turns an indexed constant table into a memory and may then
+  // move the register that feeds it to the far side of the table
   function automatic logic [7:0] gf8_nibble(input logic [15:0][7:0] table_value, input logic [3:0] nibble);
     gf8_nibble = '0;
     for (int n = 0; n < 16; n++)

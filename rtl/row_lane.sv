@@ -16,12 +16,12 @@ module row_lane (
 
   import gf_pkg::*;
 
-  // The row is solved by trying every subset E of the erasures as the set
-  // of erased bits to invert. The remainder after E must be zero, one error
-  // (odd parity) or, with at most one erasure, two errors (even parity).
-  // The pattern is unique, so the first of these that matches is taken
-  // without checking that its errors avoid the erasures: an error on an
-  // erasure always shows up as a zero or one-error match of another subset.
+  // every subset of the erasures is tried as the set of erased bits to
+  // invert, and what remains must be no error, one error (odd parity) or,
+  // with at most one erasure, two errors (even parity). the first match in
+  // that order is taken without checking that its errors avoid the
+  // erasures, because an error on an erasure also shows up as an earlier
+  // match of another subset.
 
   // subsets of erasures 0 to 2 with odd remainder parity, for syndrome_s0 = 0
   localparam logic [3:0][2:0] ODD_SLOT = {3'b111, 3'b100, 3'b010, 3'b001};
@@ -112,9 +112,9 @@ module row_lane (
     for (int set = 0; set < 32; set++)
       allowed[set] = set < (1 << rho);
 
-  // Remainder after erasure 0 when syndrome_s0 = 1, else the syndromes
-  // themselves. This is the even subset for two errors, and every odd slot
-  // adds a fixed set of erasures to it.
+  // remainder after erasure 0 when syndrome_s0 = 1, else the syndromes
+  // themselves. it is the even subset for two errors, and each one-error
+  // slot adds fixed erasures to it.
   logic [7:0] even_s1;
   logic [7:0] even_s3;
   logic       even_allowed;
@@ -152,17 +152,13 @@ module row_lane (
       slot_allowed[slot] = rho <= 3'd3 && allowed[{2'b00, slot_set[slot]}];
     end
 
-  // shared multipliers
+  // one-error cube checks, remainders registered a phase ahead
   logic [1:0]  first_slot;
   logic [15:0] first_remainder;
-  logic [7:0]  first_product;
   logic [1:0]  second_slot;
   logic [15:0] second_remainder;
-  logic [7:0]  second_product;
-  logic [7:0]  key_product;
-  logic [7:0]  error_root;
+  logic [1:0]  hit;
 
-  // slot remainders are registered the phase before their cube check
   always_ff @(posedge clk)
     if (phase[2]) begin
       first_remainder <= {even_s1, even_s3} ^ subset[1][15:0];
@@ -172,26 +168,19 @@ module row_lane (
       second_remainder <= {even_s1, even_s3} ^ subset[7][15:0];
     end
 
+  assign first_slot = phase[3] ? 2'd0 : 2'd2;
+  assign second_slot = phase[3] ? 2'd1 : 2'd3;
+  assign hit[0] = gf8_cube(first_remainder[15:8]) == first_remainder[7:0] && slot_allowed[first_slot];
+  assign hit[1] = gf8_cube(second_remainder[15:8]) == second_remainder[7:0] && slot_allowed[second_slot];
+
+  // two errors, y^2 + y = s3 / s1^3 + 1 and z = s1 y
   logic [7:0] inverse_cube;
   logic [7:0] key;
   logic [7:0] root;
+  logic [7:0] error_root;
 
-  assign first_slot = phase[3] ? 2'd0 : 2'd2;
-  assign first_product = gf8_cube(first_remainder[15:8]);
-
-  assign second_slot = phase[3] ? 2'd1 : 2'd3;
-  assign second_product = gf8_cube(second_remainder[15:8]);
-
-  assign key_product = gf8_multiply(even_s3, inverse_cube);
+  assign key = gf8_multiply(even_s3, inverse_cube) ^ 8'h01;
   assign error_root = gf8_multiply(even_s1, root);
-
-  logic [1:0] hit;
-
-  assign hit[0] = first_product == first_remainder[7:0] && slot_allowed[first_slot];
-  assign hit[1] = second_product == second_remainder[7:0] && slot_allowed[second_slot];
-
-  // two errors: roots of z^2 + s1 z + (s3 / s1 + s1^2), z = s1 y
-  assign key = key_product ^ 8'h01;
 
   logic       zero_hit;
   logic [4:0] zero_set;
@@ -216,8 +205,8 @@ module row_lane (
       end
   end
 
-  // One column table serves the second root of two errors in phase 4 and
-  // the first error in phase 5.
+  // one column table, for the second of two errors in phase 4 and for the
+  // first error in phase 5
   logic [7:0] table_column;
 
   assign table_column = gf8_column(phase[4] ? error_root ^ even_s1 : odd_hit ? odd_root : error_a);

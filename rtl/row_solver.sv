@@ -1,5 +1,5 @@
 module row_solver #(
-  parameter int LANES = delavan_pkg::ROW_LANES
+  parameter int ROW_LANES = delavan_pkg::ROW_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,9 +22,9 @@ module row_solver #(
   import gf_pkg::*;
 
   localparam int ROWS = delavan_pkg::FRAME_ROWS;
-  localparam int BATCHES = (ROWS + LANES - 1) / LANES;
+  localparam int BATCHES = (ROWS + ROW_LANES - 1) / ROW_LANES;
   localparam int INTERVAL = delavan_pkg::ROW_LANE_INTERVAL;
-  localparam int ENTRIES = 2 * LANES;
+  localparam int ENTRIES = 2 * ROW_LANES;
   localparam int WAIT_BITS = $clog2(INTERVAL + 1);
 
   // row syndromes
@@ -37,18 +37,19 @@ module row_solver #(
   assign column_locator = gf8_locator(column_index);
   assign column_cube = gf8_locator_cube(column_index);
 
+  logic [16:0] column_term;
+
+  assign column_term = column_valid ? {1'b1, column_locator, column_cube} : '0;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sum_s0 <= '0;
       sum_s1 <= '0;
       sum_s3 <= '0;
-    end else if (sweep_start || column_valid)
-      for (int row = 0; row < ROWS; row++) begin
-        logic [16:0] sum;
-        sum = sweep_start ? '0 : {sum_s0[row], sum_s1[row], sum_s3[row]};
-        if (column_valid && column_data[row]) sum ^= {1'b1, column_locator, column_cube};
-        {sum_s0[row], sum_s1[row], sum_s3[row]} <= sum;
-      end
+    end else
+      for (int row = 0; row < ROWS; row++)
+        {sum_s0[row], sum_s1[row], sum_s3[row]} <= ({sum_s0[row], sum_s1[row], sum_s3[row]} & {17{!sweep_start}})
+                                                ^ (column_term & {17{column_data[row]}});
 
   always_comb
     for (int row = 0; row < ROWS; row++)
@@ -67,17 +68,17 @@ module row_solver #(
   logic        batch_done;
   logic [1:0]  hold_loaded;
 
-  assign batch_start = solving && int'(started) < BATCHES && lane_wait == '0 && !hold_loaded[started[0]];
+  assign batch_start = solving && !solve_start && int'(started) < BATCHES && lane_wait == '0 && !hold_loaded[started[0]];
 
-  // lanes, row lane + LANES * batch in each batch
-  logic [LANES-1:0]       lane_start;
-  logic [LANES-1:0]       lane_done;
-  logic [LANES-1:0]       lane_failed;
-  logic [LANES-1:0][1:0]  lane_error_count;
-  logic [LANES-1:0][15:0] lane_error_columns;
-  logic [LANES-1:0][4:0]  lane_erasure_values;
+  // lanes, lane k takes row k + ROW_LANES * batch
+  logic [ROW_LANES-1:0]       lane_start;
+  logic [ROW_LANES-1:0]       lane_done;
+  logic [ROW_LANES-1:0]       lane_failed;
+  logic [ROW_LANES-1:0][1:0]  lane_error_count;
+  logic [ROW_LANES-1:0][15:0] lane_error_columns;
+  logic [ROW_LANES-1:0][4:0]  lane_erasure_values;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+  for (genvar lane = 0; lane < ROW_LANES; lane++) begin : lanes
     logic        s0;
     logic [7:0]  s1;
     logic [7:0]  s3;
@@ -87,14 +88,14 @@ module row_solver #(
       s1 = '0;
       s3 = '0;
       for (int batch = 0; batch < BATCHES; batch++)
-        if (lane + LANES * batch < ROWS && int'(started) == batch) begin
-          s0 = sum_s0[lane + LANES * batch];
-          s1 = sum_s1[lane + LANES * batch];
-          s3 = sum_s3[lane + LANES * batch];
+        if (lane + ROW_LANES * batch < ROWS && int'(started) == batch) begin
+          s0 = sum_s0[lane + ROW_LANES * batch];
+          s1 = sum_s1[lane + ROW_LANES * batch];
+          s3 = sum_s3[lane + ROW_LANES * batch];
         end
     end
 
-    assign lane_start[lane] = batch_start && lane + LANES * started < ROWS;
+    assign lane_start[lane] = batch_start && lane + ROW_LANES * started < ROWS;
 
     row_lane row_lane (
       .clk            (clk),
@@ -113,18 +114,18 @@ module row_solver #(
     );
   end
 
-  // A done left over from a solve that was restarted is dropped.
+  // a done left over from a restarted solve is dropped
   assign batch_done = lane_done[0] && !stale;
 
-  // Error writes wait in one of two hold banks, one a batch, so that the
-  // next batch can run while the last one drains.
+  // error writes wait in two hold banks, one a batch, so that the next
+  // batch can run while the last one drains
   logic [1:0][ENTRIES-1:0]      hold_valid;
   logic [1:0][ENTRIES-1:0][7:0] hold_column;
   logic [1:0][4:0]              hold_base;
   logic                         drain_bank;
   logic [4:0]                   answer_base;
 
-  assign answer_base = 5'(LANES * answered);
+  assign answer_base = 5'(ROW_LANES * answered);
 
   // erasure values, one word a flagged column
   logic [4:0][ROWS-1:0] erasure_word;
@@ -207,7 +208,7 @@ module row_solver #(
         if (batch_done) begin
           answered <= answered + 1'b1;
           hold_loaded[answered[0]] <= 1'b1;
-          for (int lane = 0; lane < LANES; lane++)
+          for (int lane = 0; lane < ROW_LANES; lane++)
             if (lane_done[lane]) begin
               row_flags[answer_base + 5'(lane)] <= lane_failed[lane];
               for (int k = 0; k < 5; k++)
@@ -242,7 +243,7 @@ module row_solver #(
     if (!solve_start && solving) begin
       if (batch_done) begin
         hold_base[answered[0]] <= answer_base;
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < ROW_LANES; lane++) begin
           hold_column[answered[0]][2 * lane] <= lane_error_columns[lane][7:0];
           hold_column[answered[0]][2 * lane + 1] <= lane_error_columns[lane][15:8];
         end
