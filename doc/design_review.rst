@@ -77,3 +77,35 @@ The plan was reviewed against the statement of work by working concrete cases th
      - moderate
      - Stepping A closes macro input hold with margin, and its records count the hold endpoints under 60 ps and the nets over 0.8 ns.
      - first routed run's record
+
+A second review of the plan, by reading, gave four more cases. Each held for the plan as written and was settled in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - With the input two frames ahead, frame 2 starts arriving while frame 0 still owns ``ef0``. With two corrections in every row, its 8-entry arrival queue overflows and corrections are lost without a flag.
+     - serious
+     - A frame header is accepted only after the frame two ahead has made its last clear. A bypass frame or one that never came counts as cleared.
+     - run ``workload`` (two corrections in every row, input at full rate)
+   * - DR-15
+     - Six rows with three errors each in 18 different columns flag six rows. Taken literally, every column then fails and the frame is lost, although every column has one error.
+     - moderate
+     - With more than five flagged rows the columns are decoded without erasures, and with more than five flagged columns the rows are, in every sweep and row solve.
+     - run ``heavy``, model self-test
+   * - DR-16
+     - A reset of one domain cleared FIFO state of the other, running domain asynchronously, near its clock edge, and dropped ``out_valid`` in the middle of a ``clk_out`` cycle.
+     - serious
+     - Each reset enters the other domain through a synchronizer and acts there as a synchronous flush. ``out_valid`` changes only on ``clk_out`` edges, and the core side writes again only after the output side has acknowledged the flush.
+     - runs ``core_reset`` and ``out_reset``, sign-off crossing check
+   * - DR-17
+     - Memory test access had no write mask and no port selection, so a stuck mask bit of a frame-store bank, or a faulty port A write path of ``ef0`` or ``ef1``, passed the memory test.
+     - moderate
+     - ``bist_sel`` code 10 loads a 32-bit write-mask register, and codes 11 and 12 write ``ef0`` and ``ef1`` through port A.
+     - run ``bist``

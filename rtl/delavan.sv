@@ -177,8 +177,9 @@ module delavan
                      & arrival_empty & correction_empty;
   end
 
-  assign clear_start = bist_ready & ~test_enable;
-  assign hold = test_enable | bist_ready | clear_busy;
+  // a request sampled on the last granted edge runs one cycle after bist_ready falls, so the clear waits for it
+  assign clear_start = test_granted & ~bist_ready;
+  assign hold = test_enable | bist_ready | test_granted | clear_busy;
 
   // units
   logic        header_valid;
@@ -190,7 +191,7 @@ module delavan
   logic [1:0]  input_slot;
   logic [4:0]  input_row;
   logic [2:0]  input_part;
-  logic [31:0] input_data;
+  logic [31:0] input_nibbles;
   logic        frame_written;
   logic [1:0]  written_slot;
   logic        row_flag_valid;
@@ -226,7 +227,7 @@ module delavan
     .write_slot        (input_slot),
     .write_row         (input_row),
     .write_part        (input_part),
-    .write_data        (input_data),
+    .write_nibbles     (input_nibbles),
     .frame_written     (frame_written),
     .written_slot      (written_slot),
     .row_flag_valid    (row_flag_valid),
@@ -282,7 +283,7 @@ module delavan
     .input_slot       (input_slot),
     .input_row        (input_row),
     .input_part       (input_part),
-    .input_data       (input_data),
+    .input_nibbles    (input_nibbles),
     .input_grant      (input_grant),
     .test_read        (bank_test_read),
     .test_write       (bank_test_write),

@@ -79,14 +79,7 @@ module erasure_store (
     end
   end
 
-  // port use by the sweep
-  logic [1:0] sweep_a;
-  logic [1:0] sweep_b;
-
-  assign sweep_a = sweep_read ? 2'(1 << sweep_read_macro) : 2'b00;
-  assign sweep_b = sweep_clear ? 2'(1 << sweep_clear_macro) : 2'b00;
-
-  // correction queue
+  // correction queue, written out one entry a cycle, alternately through port A and port B
   localparam int CORRECTION_DEPTH = 4;
 
   logic [CORRECTION_DEPTH-1:0][7:0]  correction_queue_column;
@@ -95,61 +88,41 @@ module erasure_store (
   logic [1:0]                        correction_tail;
   logic [2:0]                        correction_count;
   logic                              correction_push;
-  logic [7:0]                        first_column;
-  logic [7:0]                        second_column;
-  logic [31:0]                       first_rows;
-  logic [31:0]                       second_rows;
-  logic                              port_a_free;
-  logic                              port_b_free;
-  logic                              lane_a;
-  logic                              lane_b;
-  logic [7:0]                        lane_b_column;
-  logic [31:0]                       lane_b_rows;
-  logic [1:0]                        correction_pops;
+  logic                              correction_pop;
+  logic                              correction_port;
+  logic                              drain_a;
+  logic                              drain_b;
+  logic                              drain_macro;
+  logic [7:0]                        drain_column;
+  logic [31:0]                       drain_rows;
 
   assign correction_ready = correction_count < 3'(CORRECTION_DEPTH);
-  assign correction_empty = correction_count == 3'd0;
   assign correction_push = correction_valid & correction_ready;
-
-  assign first_column = correction_queue_column[correction_head];
-  assign second_column = correction_queue_column[2'(correction_head + 2'd1)];
-  assign first_rows = correction_queue_rows[correction_head];
-  assign second_rows = correction_queue_rows[2'(correction_head + 2'd1)];
-
-  assign port_a_free = ~sweep_a[correction_macro] & ~|test_read & ~|test_write_a;
-  assign port_b_free = ~clear_busy & ~sweep_b[correction_macro] & ~|test_write_b;
-
-  // two writes to one word never go out in the same cycle
-  always_comb begin
-    lane_a = 1'b0;
-    lane_b = 1'b0;
-    lane_b_column = first_column;
-    lane_b_rows = first_rows;
-    if (correction_count != 3'd0) begin
-      if (port_a_free) begin
-        lane_a = 1'b1;
-        if (port_b_free && correction_count >= 3'd2 && second_column != first_column) begin
-          lane_b = 1'b1;
-          lane_b_column = second_column;
-          lane_b_rows = second_rows;
-        end
-      end else if (port_b_free) begin
-        lane_b = 1'b1;
-      end
-    end
-    correction_pops = 2'(lane_a) + 2'(lane_b);
-  end
+  assign correction_pop = correction_count != 3'd0;
+  assign correction_empty = correction_count == 3'd0 & ~drain_a & ~drain_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correction_head <= 2'd0;
       correction_tail <= 2'd0;
       correction_count <= 3'd0;
+      correction_port <= 1'b0;
+      drain_a <= 1'b0;
+      drain_b <= 1'b0;
     end else begin
-      correction_head <= correction_head + correction_pops;
+      correction_head <= correction_head + 2'(correction_pop);
       correction_tail <= correction_tail + 2'(correction_push);
-      correction_count <= correction_count + 3'(correction_push) - 3'(correction_pops);
+      correction_count <= correction_count + 3'(correction_push) - 3'(correction_pop);
+      correction_port <= correction_port ^ correction_pop;
+      drain_a <= correction_pop & ~correction_port;
+      drain_b <= correction_pop & correction_port;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_macro <= correction_macro;
+    drain_column <= correction_queue_column[correction_head];
+    drain_rows <= correction_queue_rows[correction_head];
   end
 
   // arrival queue
@@ -161,31 +134,35 @@ module erasure_store (
   logic [2:0]                    arrival_head;
   logic [2:0]                    arrival_tail;
   logic [3:0]                    arrival_count;
-  logic                          arrival_macro_head;
   logic                          arrival_pop;
   logic [1:0]                    arrival_pushes;
-  logic [1:0]                    busy_for_arrival;
+  logic                          arrival_write;
+  logic                          arrival_write_macro;
+  logic [7:0]                    arrival_write_column;
+  logic [31:0]                   arrival_write_mask;
 
-  assign arrival_empty = arrival_count == 4'd0;
-  assign arrival_macro_head = arrival_queue_macro[arrival_head];
   assign arrival_pushes = 2'(arrival_valid[0]) + 2'(arrival_valid[1]);
-
-  // the arrival queue never writes a macro that a sweep or the correction queue is using
-  assign busy_for_arrival = sweep_a | sweep_b
-                          | (correction_empty ? 2'b00 : 2'(1 << correction_macro));
-  assign arrival_pop = ~arrival_empty & ~clear_busy & ~|test_write_b
-                     & ~busy_for_arrival[arrival_macro_head];
+  assign arrival_pop = arrival_count != 4'd0 & ~clear_busy;
+  assign arrival_empty = arrival_count == 4'd0 & ~arrival_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_head <= 3'd0;
       arrival_tail <= 3'd0;
       arrival_count <= 4'd0;
+      arrival_write <= 1'b0;
     end else begin
       arrival_head <= arrival_head + 3'(arrival_pop);
       arrival_tail <= arrival_tail + 3'(arrival_pushes);
       arrival_count <= arrival_count + 4'(arrival_pushes) - 4'(arrival_pop);
+      arrival_write <= arrival_pop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_write_macro <= arrival_queue_macro[arrival_head];
+    arrival_write_column <= arrival_queue_column[arrival_head];
+    arrival_write_mask <= 32'(1) << arrival_queue_row[arrival_head];
   end
 
   // queue entries and the slot register file
@@ -242,62 +219,64 @@ module erasure_store (
     end
   end
 
-  // macro requests
-  for (genvar macro = 0; macro < 2; macro++) begin : requests
-    logic        a_read;
-    logic        a_write;
-    logic [7:0]  a_addr;
-    logic        b_write;
-    logic [7:0]  b_addr;
-    logic [31:0] b_data;
-    logic [31:0] b_mask;
-    logic        arrival_here;
-    logic        lane_a_here;
-    logic        lane_b_here;
+  // macro requests, which never meet because of the frame schedule
+  logic [1:0]       a_read;
+  logic [1:0]       a_write;
+  logic [1:0][7:0]  a_addr;
+  logic [1:0]       b_write;
+  logic [1:0][7:0]  b_addr;
+  logic [1:0][31:0] b_data;
+  logic [1:0][31:0] b_mask;
+  logic [1:0]       sweep_b;
+  logic [1:0]       drain_b_here;
+  logic [1:0]       arrival_here;
 
-    assign lane_a_here = lane_a & correction_macro == 1'(macro);
-    assign lane_b_here = lane_b & correction_macro == 1'(macro);
-    assign arrival_here = arrival_pop & arrival_macro_head == 1'(macro);
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      a_read[macro] = sweep_read & sweep_read_macro == 1'(macro);
+      a_write[macro] = drain_a & drain_macro == 1'(macro);
+      a_addr[macro] = a_read[macro] ? sweep_read_addr : drain_column;
 
-    assign a_read = sweep_a[macro];
-    assign a_write = lane_a_here;
-    assign a_addr = sweep_a[macro] ? sweep_read_addr : first_column;
-
-    always_comb begin
-      b_write = 1'b1;
-      b_addr = clear_addr;
-      b_data = 32'h0000_0000;
-      b_mask = 32'hFFFF_FFFF;
-      if (clear_busy) begin
-        b_addr = clear_addr;
-      end else if (sweep_b[macro]) begin
-        b_addr = sweep_clear_addr;
-      end else if (lane_b_here) begin
-        b_addr = lane_b_column;
-        b_data = 32'hFFFF_FFFF;
-        b_mask = lane_b_rows;
-      end else if (arrival_here) begin
-        b_addr = arrival_queue_column[arrival_head];
-        b_data = 32'hFFFF_FFFF;
-        b_mask = 32'(1) << arrival_queue_row[arrival_head];
-      end else begin
-        b_write = 1'b0;
+      sweep_b[macro] = sweep_clear & sweep_clear_macro == 1'(macro);
+      drain_b_here[macro] = drain_b & drain_macro == 1'(macro);
+      arrival_here[macro] = arrival_write & arrival_write_macro == 1'(macro);
+      b_write[macro] = clear_busy | sweep_b[macro] | drain_b_here[macro] | arrival_here[macro];
+      b_addr[macro] = clear_addr;
+      b_data[macro] = 32'h0000_0000;
+      b_mask[macro] = 32'hFFFF_FFFF;
+      if (sweep_b[macro]) begin
+        b_addr[macro] = sweep_clear_addr;
+      end else if (drain_b_here[macro]) begin
+        b_addr[macro] = drain_column;
+        b_data[macro] = 32'hFFFF_FFFF;
+        b_mask[macro] = drain_rows;
+      end else if (arrival_here[macro]) begin
+        b_addr[macro] = arrival_write_column;
+        b_data[macro] = 32'hFFFF_FFFF;
+        b_mask[macro] = arrival_write_mask;
       end
     end
   end
 
+  port_a_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    !(|(a_read & a_write)));
+
+  port_b_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    !(|((sweep_b & drain_b_here) | (sweep_b & arrival_here) | (drain_b_here & arrival_here))
+      || (clear_busy && (sweep_clear || drain_b || arrival_write))));
+
   sram_2p_256x32 ef0 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .a_read      (requests[0].a_read),
-    .a_write     (requests[0].a_write),
-    .a_addr      (requests[0].a_addr),
+    .a_read      (a_read[0]),
+    .a_write     (a_write[0]),
+    .a_addr      (a_addr[0]),
     .a_data      (32'hFFFF_FFFF),
-    .a_mask      (first_rows),
-    .b_write     (requests[0].b_write),
-    .b_addr      (requests[0].b_addr),
-    .b_data      (requests[0].b_data),
-    .b_mask      (requests[0].b_mask),
+    .a_mask      (drain_rows),
+    .b_write     (b_write[0]),
+    .b_addr      (b_addr[0]),
+    .b_data      (b_data[0]),
+    .b_mask      (b_mask[0]),
     .test_read   (test_read[0]),
     .test_write_a(test_write_a[0]),
     .test_write_b(test_write_b[0]),
@@ -310,15 +289,15 @@ module erasure_store (
   sram_2p_256x32 ef1 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .a_read      (requests[1].a_read),
-    .a_write     (requests[1].a_write),
-    .a_addr      (requests[1].a_addr),
+    .a_read      (a_read[1]),
+    .a_write     (a_write[1]),
+    .a_addr      (a_addr[1]),
     .a_data      (32'hFFFF_FFFF),
-    .a_mask      (first_rows),
-    .b_write     (requests[1].b_write),
-    .b_addr      (requests[1].b_addr),
-    .b_data      (requests[1].b_data),
-    .b_mask      (requests[1].b_mask),
+    .a_mask      (drain_rows),
+    .b_write     (b_write[1]),
+    .b_addr      (b_addr[1]),
+    .b_data      (b_data[1]),
+    .b_mask      (b_mask[1]),
     .test_read   (test_read[1]),
     .test_write_a(test_write_a[1]),
     .test_write_b(test_write_b[1]),

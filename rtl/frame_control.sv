@@ -157,6 +157,15 @@ module frame_control
   logic       frame_ready;
   logic       next_ready;
   logic       last_sweep;
+  logic       slot_settled;
+  logic [31:0] frame_flags;
+  logic [31:0] next_flags;
+
+  // row flags are final once a frame has arrived, so a copy a cycle old is safe
+  always_ff @(posedge clk) begin
+    frame_flags <= slot_row_flags[decode_slot];
+    next_flags <= slot_row_flags[next_slot];
+  end
 
   assign next_slot = decode_slot + 2'd1;
   assign frame_ready = slot_busy[decode_slot] & arrived[decode_slot] & ~decoded[decode_slot];
@@ -166,7 +175,7 @@ module frame_control
   assign locator_ok = locator_ready & load_settled & ~locator_load;
   assign solve_finished = solve_done & solve_pending;
   assign drained = correction_empty & ~correction_valid & ~solve_pending;
-  assign bypass_done = sequence_state == SEQUENCE_IDLE & frame_ready & slot_bypass[decode_slot];
+  assign bypass_done = sequence_state == SEQUENCE_IDLE & frame_ready & slot_settled & slot_bypass[decode_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,18 +188,21 @@ module frame_control
       locator_load <= 1'b0;
       locator_rows <= 32'd0;
       load_settled <= 1'b0;
+      slot_settled <= 1'b0;
     end else begin
       locator_load <= 1'b0;
       load_settled <= ~locator_load;
+      slot_settled <= 1'b1;
 
       case (sequence_state)
         SEQUENCE_IDLE:
-          if (frame_ready) begin
+          if (frame_ready && slot_settled) begin
             if (slot_bypass[decode_slot]) begin
               decode_slot <= next_slot;
+              slot_settled <= 1'b0;
             end else begin
               locator_load <= 1'b1;
-              locator_rows <= slot_row_flags[decode_slot];
+              locator_rows <= frame_flags;
               sweep_number <= 3'd1;
               sweep_limit <= slot_limit[decode_slot];
               sequence_state <= SEQUENCE_LOAD;
@@ -207,9 +219,9 @@ module frame_control
           issue <= issue + 8'd1;
 
           // the next frame's locator loads once this sweep's first column has taken the current one
-          if (last_sweep && !next_loaded && issue >= 8'd8 && issue != 8'd255 && next_ready) begin
+          if (last_sweep && !next_loaded && issue >= 8'd12 && issue != 8'd255 && next_ready) begin
             locator_load <= 1'b1;
-            locator_rows <= slot_row_flags[next_slot];
+            locator_rows <= next_flags;
             next_loaded <= 1'b1;
           end
 
@@ -218,6 +230,7 @@ module frame_control
               sequence_state <= SEQUENCE_SOLVE;
             end else begin
               decode_slot <= next_slot;
+              slot_settled <= 1'b0;
               if (next_loaded) begin
                 next_loaded <= 1'b0;
                 sweep_number <= 3'd1;
@@ -243,37 +256,42 @@ module frame_control
 
   assign correction_macro = decode_slot[0];
 
-  // issue pipeline: 0 tile read, 1 flag read, 2 flag clear, 4 column select, 5 decoder
-  logic [4:1]       stage_valid;
-  logic [4:1][7:0]  stage_index;
-  logic [4:1][1:0]  stage_slot;
-  logic [4:1]       stage_first_sweep;
-  logic [4:1]       stage_last_sweep;
-
-  assign sweep_read = sequence_state == SEQUENCE_SWEEP & issue[1:0] == 2'd0;
-  assign sweep_slot = decode_slot;
-  assign sweep_tile = issue[7:2];
+  // issue stages: 1 tile read, 2 flag read, 3 flag clear, 5 column select
+  logic             tile_read;
+  logic [5:1]       stage_valid;
+  logic [5:1][7:0]  stage_index;
+  logic [5:1][1:0]  stage_slot;
+  logic [5:1]       stage_first_sweep;
+  logic [5:1]       stage_last_sweep;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) stage_valid <= '0;
-    else stage_valid <= {stage_valid[3:1], sequence_state == SEQUENCE_SWEEP};
+    if (!rst_n) begin
+      tile_read <= 1'b0;
+      stage_valid <= '0;
+    end else begin
+      tile_read <= sequence_state == SEQUENCE_SWEEP & issue[1:0] == 2'd0;
+      stage_valid <= {stage_valid[4:1], sequence_state == SEQUENCE_SWEEP};
+    end
   end
 
   always_ff @(posedge clk) begin
-    stage_index <= {stage_index[3:1], issue};
-    stage_slot <= {stage_slot[3:1], decode_slot};
-    stage_first_sweep <= {stage_first_sweep[3:1], sweep_number == 3'd1};
-    stage_last_sweep <= {stage_last_sweep[3:1], last_sweep};
+    stage_index <= {stage_index[4:1], issue};
+    stage_slot <= {stage_slot[4:1], decode_slot};
+    stage_first_sweep <= {stage_first_sweep[4:1], sweep_number == 3'd1};
+    stage_last_sweep <= {stage_last_sweep[4:1], last_sweep};
   end
 
-  assign flag_read = stage_valid[1];
-  assign flag_read_macro = stage_slot[1][0];
-  assign flag_read_addr = stage_index[1];
-  assign flag_clear = stage_valid[2];
-  assign flag_clear_macro = stage_slot[2][0];
-  assign flag_clear_addr = stage_index[2];
-  assign last_clear = stage_valid[2] & stage_last_sweep[2] & stage_index[2] == 8'd255;
-  assign last_clear_macro = stage_slot[2][0];
+  assign sweep_read = tile_read;
+  assign sweep_slot = stage_slot[1];
+  assign sweep_tile = stage_index[1][7:2];
+  assign flag_read = stage_valid[2];
+  assign flag_read_macro = stage_slot[2][0];
+  assign flag_read_addr = stage_index[2];
+  assign flag_clear = stage_valid[3];
+  assign flag_clear_macro = stage_slot[3][0];
+  assign flag_clear_addr = stage_index[3];
+  assign last_clear = stage_valid[3] & stage_last_sweep[3] & stage_index[3] == 8'd255;
+  assign last_clear_macro = stage_slot[3][0];
 
   // decoder input
   logic [1:0] column_slot;
@@ -285,15 +303,15 @@ module frame_control
       column_valid <= 1'b0;
       column_first <= 1'b0;
     end else begin
-      column_valid <= stage_valid[4];
-      column_first <= stage_valid[4] & stage_index[4] == 8'd0;
+      column_valid <= stage_valid[5];
+      column_first <= stage_valid[5] & stage_index[5] == 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    column_slot <= stage_slot[4];
-    column_first_sweep <= stage_first_sweep[4];
-    column_last_sweep <= stage_last_sweep[4];
+    column_slot <= stage_slot[5];
+    column_first_sweep <= stage_first_sweep[5];
+    column_last_sweep <= stage_last_sweep[5];
   end
 
   // columns travel beside the decoder with their tags
@@ -331,27 +349,33 @@ module frame_control
   logic        back_last_sweep;
   logic [2:0][31:0] gather;
 
+  logic [7:0] next_index;
+
+  assign next_index = tag_first[COLUMN_LATENCY-1] ? 8'd0 : back_index + 8'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       back_valid <= 1'b0;
       back_index <= 8'd0;
+      writeback <= 1'b0;
     end else begin
       back_valid <= result_valid;
-      if (result_valid) back_index <= tag_first[COLUMN_LATENCY-1] ? 8'd0 : back_index + 8'd1;
+      if (result_valid) back_index <= next_index;
+      writeback <= result_valid & next_index[1:0] == 2'd3;
     end
   end
 
   clock_gate gate (
     .clk        (clk),
-    .enable     (stage_valid[4] | result_valid | back_valid),
+    .enable     (stage_valid[5] | result_valid | back_valid),
     .test_enable(scan_mode),
     .gated_clk  (gated_clk)
   );
 
   always_ff @(posedge gated_clk) begin
-    if (stage_valid[4]) begin
-      column_raw <= sweep_columns[stage_index[4][1:0]];
-      column_pending <= flag_data[stage_slot[4][0]];
+    if (stage_valid[5]) begin
+      column_raw <= sweep_columns[stage_index[5][1:0]];
+      column_pending <= flag_data[stage_slot[5][0]];
     end
     if (result_valid) begin
       back_data <= result_data;
@@ -371,7 +395,6 @@ module frame_control
   assign solver_column_data = back_data;
 
   // write-back
-  assign writeback = back_valid & back_index[1:0] == 2'd3;
   assign writeback_slot = back_slot;
   assign writeback_tile = back_index[7:2];
   assign writeback_columns = {back_data, gather[2], gather[1], gather[0]};
@@ -403,10 +426,12 @@ module frame_control
   // end of a sweep
   logic        end_valid;
   logic        end_last;
+  logic        count_pending;
   logic        status_pending;
   logic        decoded_pending;
   logic [31:0] rows_left;
   logic [5:0]  rows_left_count;
+  logic [5:0]  failed_rows;
 
   always_comb begin
     rows_left_count = 6'd0;
@@ -416,6 +441,7 @@ module frame_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_valid <= 1'b0;
+      count_pending <= 1'b0;
       status_pending <= 1'b0;
       decoded_pending <= 1'b0;
       sweep_done <= 1'b0;
@@ -423,7 +449,8 @@ module frame_control
       solve_pending <= 1'b0;
     end else begin
       end_valid <= back_valid & back_index == 8'd255;
-      status_pending <= end_valid & end_last;
+      count_pending <= end_valid & end_last;
+      status_pending <= count_pending;
       decoded_pending <= status_pending;
       sweep_done <= decoded_pending;
       solve_start <= end_valid & ~end_last;
@@ -438,6 +465,7 @@ module frame_control
       end_slot <= back_slot;
     end
     if (end_valid) rows_left <= rows_nonzero;
+    if (count_pending) failed_rows <= rows_left_count;
   end
 
   assign record_valid = end_valid;
@@ -448,7 +476,7 @@ module frame_control
 
   assign status_valid = status_pending;
   assign status_slot = end_slot;
-  assign status_failed_rows = rows_left_count;
+  assign status_failed_rows = failed_rows;
   assign status_failed_columns = slot_flag_count[end_slot];
 
   // row solve
@@ -476,7 +504,7 @@ module frame_control
     !(loop_active && !locator_ok && loop_cycles >= 4'd8));
 
   tile_alignment: assert property (@(posedge clk) disable iff (!rst_n)
-    !(stage_valid[4] && stage_index[4][1:0] == 2'd0 && !sweep_valid));
+    !(stage_valid[5] && stage_index[5][1:0] == 2'd0 && !sweep_valid));
 
   result_alignment: assert property (@(posedge clk) disable iff (!rst_n)
     result_valid == tag_valid[COLUMN_LATENCY-1]);

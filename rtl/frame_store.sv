@@ -26,7 +26,7 @@ module frame_store (
   input  logic [1:0]           input_slot,
   input  logic [4:0]           input_row,
   input  logic [2:0]           input_part,
-  input  logic [31:0]          input_data,
+  input  logic [31:0]          input_nibbles,
   output logic                 input_grant,
 
   input  logic [7:0]           test_read,
@@ -45,11 +45,10 @@ module frame_store (
   logic [2:0]        return_slice;
   logic [2:0][2:0]   return_shift;
   logic [2:0][1:0]   return_nibble;
-  logic              test_active;
 
-  assign test_active = |{test_read, test_write};
-  assign slice_grant = slice_read & ~sweep_read & ~test_active;
-  assign input_grant = input_write & ~writeback_pending & ~test_active;
+  // test access only runs with every slot empty, so it needs no arbitration here
+  assign slice_grant = slice_read & ~sweep_read;
+  assign input_grant = input_write & ~writeback_pending;
 
   // write rotator
   logic [7:0][15:0] tile_words;
@@ -136,13 +135,11 @@ module frame_store (
     for (int bank = 0; bank < 8; bank++) begin
       logic [2:0] read_part;
       logic [2:0] write_part;
-      logic [3:0] nibble;
       read_part = 3'(bank - slice_row[4:2]);
       write_part = 3'(bank - input_row[4:2]);
-      nibble = input_data[4 * write_part +: 4];
       read_addr[bank] = sweep_read ? {sweep_slot, sweep_tile} : {slice_slot, slice_part, read_part};
       write_addr[bank] = writeback_pending ? writeback_addr : {input_slot, input_part, write_part};
-      write_data[bank] = writeback_pending ? writeback_words[bank] : {4{nibble}};
+      write_data[bank] = writeback_pending ? writeback_words[bank] : {4{input_nibbles[4 * bank +: 4]}};
       write_mask[bank] = writeback_pending ? 16'hFFFF : 16'(16'h000F << (4 * input_row[1:0]));
     end
   end

@@ -25,7 +25,7 @@ module input_unit
   output logic [1:0]  write_slot,
   output logic [4:0]  write_row,
   output logic [2:0]  write_part,
-  output logic [31:0] write_data,
+  output logic [31:0] write_nibbles,
 
   output logic        frame_written,
   output logic [1:0]  written_slot,
@@ -44,8 +44,6 @@ module input_unit
 
   output logic        idle
 );
-
-  logic gated_clk;
 
   import gf_pkg::*;
 
@@ -106,10 +104,17 @@ module input_unit
     end
   end
 
-  assign header_valid = header;
-  assign header_slot = next_slot;
-  assign header_limit = limit;
-  assign header_bypass = bypass;
+  // the header reaches the slot register file a cycle later, long before its first row flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) header_valid <= 1'b0;
+    else header_valid <= header;
+  end
+
+  always_ff @(posedge clk) begin
+    header_slot <= next_slot;
+    header_limit <= limit;
+    header_bypass <= bypass;
+  end
 
   // skid buffer
   localparam int SKID_DEPTH = 4;
@@ -127,7 +132,7 @@ module input_unit
   assign write_slot = skid_slot[skid_head];
   assign write_row = skid_beat[skid_head][7:3];
   assign write_part = skid_beat[skid_head][2:0];
-  assign write_data = skid_data[skid_head];
+  assign write_nibbles = skid_data[skid_head];
   assign skid_pop = write_valid & write_grant;
   assign skid_count_next = skid_count + 3'(data_beat) - 3'(skid_pop);
 
@@ -212,6 +217,7 @@ module input_unit
     next_lost = beat_lost | (part != 3'd0 && sum_lost);
   end
 
+  logic       gated_clk;
   logic       lane_start;
   logic       lane_pending;
   logic [7:0] syndrome_s1;
@@ -228,11 +234,19 @@ module input_unit
     .gated_clk  (gated_clk)
   );
 
+  // bank b takes the nibble of columns 32 k + 4 ((b - r / 4) mod 8)
+  logic [31:0] bank_nibbles;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++)
+      bank_nibbles[4 * bank +: 4] = beat_data[4 * 3'(bank - row[4:2]) +: 4];
+  end
+
   always_ff @(posedge gated_clk) begin
     if (data_beat) begin
       skid_slot[skid_tail] <= frame_slot;
       skid_beat[skid_tail] <= beat_count;
-      skid_data[skid_tail] <= beat_data;
+      skid_data[skid_tail] <= bank_nibbles;
       sum_s1 <= next_s1;
       sum_s3 <= next_s3;
       sum_s0 <= next_s0;
@@ -312,6 +326,21 @@ module input_unit
   end
 
   assign idle = ~in_frame & skid_count == 3'd0 & ~lane_pending & ~lane_start;
+
+  // the arrival lane must answer within its interval, rows come at most every eight cycles
+  logic [3:0] lane_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) lane_age <= 4'd0;
+    else if (lane_start) lane_age <= 4'd1;
+    else if (lane_pending && lane_age != 4'd15) lane_age <= lane_age + 4'd1;
+  end
+
+  lane_interval: assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_pending && !lane_start && lane_age > 4'(ROW_LANE_INTERVAL)));
+
+  skid_space: assert property (@(posedge clk) disable iff (!rst_n)
+    !(data_beat && skid_count == 3'(SKID_DEPTH) && !skid_pop));
 
   header_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(header && slot_busy[next_slot]));

@@ -108,7 +108,6 @@ module output_unit
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
   logic [3:0] read_gray_synced;
-  logic [3:0] read_gray_core;
   logic [3:0] read_pointer_core;
   logic [3:0] fill;
   logic       fifo_write;
@@ -125,11 +124,9 @@ module output_unit
 
   // one more stage, so the link drops before a reset pointer is seen
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) read_gray_core <= 4'd0;
-    else read_gray_core <= read_gray_synced;
+    if (!rst_core_n) read_pointer_core <= 4'd0;
+    else read_pointer_core <= from_gray(read_gray_synced);
   end
-
-  assign read_pointer_core = from_gray(read_gray_core);
   assign fill = write_pointer - read_pointer_core;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -154,23 +151,33 @@ module output_unit
   logic [1:0]  state;
   logic [1:0]  slot;
   logic [7:0]  issued;
+  logic [7:0]  issued_after;
   logic [7:0]  returned;
   logic [2:0]  in_flight;
-  logic        issuing;
+  logic        granted;
   logic        start;
   logic        data_write;
   logic        status_write;
   logic [31:0] status_word;
   logic [4:0]  committed;
+  logic [4:0]  committed_after;
+  logic        room;
 
+  // the request is a register, so its check counts this cycle's grant as already taken
   assign committed = 5'(fill) + 5'(in_flight);
+  assign granted = slice_read & slice_grant;
+  assign issued_after = issued + 8'(granted);
+  assign committed_after = committed + 5'(granted);
   assign start = state == READ_IDLE & link_run & ~flush & slot_decoded[slot];
-  assign issuing = state == READ_ROWS & ~flush & issued <= LAST_READ & committed < 5'(FIFO_DEPTH);
   assign data_write = state == READ_ROWS & ~flush & slice_valid;
-  assign status_write = state == READ_STATUS & ~flush & committed < 5'(FIFO_DEPTH);
+  assign status_write = state == READ_STATUS & ~flush & room;
   assign fifo_write = data_write | status_write;
 
-  assign slice_read = issuing;
+  // the memory may take an entry in a flush cycle, since the pointers restart anyway
+  logic memory_write;
+
+  assign memory_write = (state == READ_ROWS & slice_valid) | (state == READ_STATUS & room);
+
   assign slice_slot = slot;
   assign slice_row = issued[7:3];
   assign slice_part = issued[2:0];
@@ -184,11 +191,17 @@ module output_unit
       in_flight <= 3'd0;
       slot_release <= 1'b0;
       released_slot <= 2'd0;
+      slice_read <= 1'b0;
+      room <= 1'b0;
     end else begin
+      // no beat is written while the status word waits, so a room flag a cycle old is safe
+      room <= committed < 5'(FIFO_DEPTH);
       slot_release <= 1'b0;
-      in_flight <= in_flight + 3'(slice_read & slice_grant) - 3'(slice_valid);
-      if (slice_read && slice_grant) issued <= issued + 8'd1;
+      in_flight <= in_flight + 3'(granted) - 3'(slice_valid);
+      issued <= issued_after;
       if (data_write) returned <= returned + 8'd1;
+      slice_read <= state == READ_ROWS & ~flush & issued_after <= LAST_READ
+                  & committed_after < 5'(FIFO_DEPTH);
 
       case (state)
         READ_IDLE:
@@ -221,7 +234,7 @@ module output_unit
 
   // beat packing
   always_comb begin
-    if (status_write) begin
+    if (state == READ_STATUS) begin
       fifo_entry = {2'b01, status_word};
     end else begin
       fifo_entry[33] = returned == 8'd0;
@@ -235,14 +248,18 @@ module output_unit
 
   clock_gate gate (
     .clk        (clk_core),
-    .enable     (fifo_write | start),
+    .enable     (memory_write),
     .test_enable(scan_mode),
     .gated_clk  (gated_clk)
   );
 
   always_ff @(posedge gated_clk) begin
-    if (fifo_write) fifo_memory[write_pointer[2:0]] <= fifo_entry;
-    if (start) begin
+    if (memory_write) fifo_memory[write_pointer[2:0]] <= fifo_entry;
+  end
+
+  // the status word follows the slot entry until the frame starts
+  always_ff @(posedge clk_core) begin
+    if (state == READ_IDLE) begin
       status_word <= slot_bypass[slot] ? 32'h8000_0000
                    : {1'b0, slot_failed_rows[slot], slot_failed_columns[slot], slot_corrected[slot]};
     end
@@ -286,34 +303,59 @@ module output_unit
   end
 
   assign link_ok = core_alive & core_request_out;
-  assign available = out_acknowledge & link_ok & read_pointer != from_gray(write_gray_out);
   assign take = ~out_valid | out_ready;
+
+  // every choice is computed from registers, so out_ready only selects
+  logic [3:0] write_pointer_out;
+  logic [3:0] read_pointer_next;
+  logic [3:0] read_gray_next;
+  logic       available_after_load;
+  logic       available_after_hold;
+  logic       load;
+
+  assign write_pointer_out = from_gray(write_gray_out);
+  assign available_after_load = out_acknowledge & read_pointer_next != write_pointer_out;
+  assign available_after_hold = out_acknowledge & read_pointer != write_pointer_out;
+  assign load = take & available;
 
   always_ff @(posedge clk_out or negedge rst_out_n) begin
     if (!rst_out_n) begin
       out_acknowledge <= 1'b0;
       read_pointer <= 4'd0;
+      read_pointer_next <= 4'd1;
       read_gray <= 4'd0;
+      read_gray_next <= to_gray(4'd1);
+      available <= 1'b0;
       out_valid <= 1'b0;
     end else if (!link_ok) begin
       out_acknowledge <= 1'b0;
       read_pointer <= 4'd0;
+      read_pointer_next <= 4'd1;
       read_gray <= 4'd0;
+      read_gray_next <= to_gray(4'd1);
+      available <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       out_acknowledge <= 1'b1;
-      if (take) begin
-        out_valid <= available;
-        if (available) begin
-          read_pointer <= read_pointer + 4'd1;
-          read_gray <= to_gray(read_pointer + 4'd1);
-        end
+      if (take) out_valid <= available;
+      available <= load ? available_after_load : available_after_hold;
+      if (load) begin
+        read_pointer <= read_pointer_next;
+        read_pointer_next <= read_pointer_next + 4'd1;
+        read_gray <= read_gray_next;
+        read_gray_next <= to_gray(read_pointer_next + 4'd1);
       end
     end
   end
 
+  // markers are cleared while nothing is offered, so they are never unknown after reset
+  always_ff @(posedge clk_out or negedge rst_out_n) begin
+    if (!rst_out_n) {out_first, out_last} <= 2'b00;
+    else if (take) {out_first, out_last} <= available ? fifo_memory[read_pointer[2:0]][33:32] : 2'b00;
+  end
+
   always_ff @(posedge clk_out) begin
-    if (take && available) {out_first, out_last, out_data} <= fifo_memory[read_pointer[2:0]];
+    if (take) out_data <= fifo_memory[read_pointer[2:0]][31:0];
   end
 
 endmodule

@@ -42,13 +42,12 @@ module sram_2p_256x16 (
     end
   end
 
+  // test requests only come while no functional request is made
   always_ff @(posedge clk) begin
-    if (read_enable | test_read) a_addr <= test_read ? test_addr : read_addr;
-    if (write_enable | test_write) begin
-      b_addr <= test_write ? test_addr : write_addr;
-      b_data <= test_write ? test_data : write_data;
-      b_mask <= test_write ? test_mask : write_mask;
-    end
+    a_addr <= test_read ? test_addr : read_addr;
+    b_addr <= test_write ? test_addr : write_addr;
+    b_data <= test_write ? test_data : write_data;
+    b_mask <= test_write ? test_mask : write_mask;
   end
 
   // capture register

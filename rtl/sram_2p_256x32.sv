@@ -36,8 +36,8 @@ module sram_2p_256x32 (
   logic        a_returned;
   logic [31:0] a_dout;
   logic [31:0] b_dout;
+  logic        a_test;
 
-  logic a_test;
   assign a_test = test_read | test_write_a;
 
   // launch registers
@@ -50,24 +50,21 @@ module sram_2p_256x32 (
       a_returned <= 1'b0;
     end else begin
       a_enable_q <= a_read | a_write | a_test;
-      a_read_q <= a_test ? test_read : a_read;
-      a_write_q <= a_test ? test_write_a : a_write;
+      a_read_q <= a_read | test_read;
+      a_write_q <= a_write | test_write_a;
       b_write_q <= b_write | test_write_b;
       a_returned <= a_read_q;
     end
   end
 
+  // test requests only come while no functional request is made
   always_ff @(posedge clk) begin
-    if (a_read | a_write | a_test) begin
-      a_addr_q <= a_test ? test_addr : a_addr;
-      a_data_q <= a_test ? test_data : a_data;
-      a_mask_q <= a_test ? test_mask : a_mask;
-    end
-    if (b_write | test_write_b) begin
-      b_addr_q <= test_write_b ? test_addr : b_addr;
-      b_data_q <= test_write_b ? test_data : b_data;
-      b_mask_q <= test_write_b ? test_mask : b_mask;
-    end
+    a_addr_q <= a_test ? test_addr : a_addr;
+    a_data_q <= a_test ? test_data : a_data;
+    a_mask_q <= a_test ? test_mask : a_mask;
+    b_addr_q <= test_write_b ? test_addr : b_addr;
+    b_data_q <= test_write_b ? test_data : b_data;
+    b_mask_q <= test_write_b ? test_mask : b_mask;
   end
 
   // capture register
