@@ -70,7 +70,7 @@ After reset the iteration limit is 2 and bypass is off. A configuration packet a
 
 Data beat 8r + k of a frame (r = 0 to 31, k = 0 to 7) carries row r, columns 32k to 32k + 31, with column 32k + i in bit i. A row is lost when ``in_lost`` is high on any of its eight data beats. ``in_lost`` is not read on header beats. The data of a lost row is stored as it arrives and is treated as erased.
 
-``in_ready`` is low while ``rst_core_n`` is asserted, for the erasure-store clear after every release of ``rst_core_n`` and after test access ends (at least 256 cycles), between packets while test access is requested or active, while a frame header waits for a free frame slot, and for single cycles in which a write-back occupies the frame store's write port. Configuration beats and discarded beats are accepted at once whenever ``in_ready`` is high.
+``in_ready`` is low while ``rst_core_n`` is asserted, for the erasure-store clear after every release of ``rst_core_n`` and after test access ends (at least 256 cycles), between packets while test access is requested or active, while a frame header waits for a free frame slot, and for single cycles in which a write-back occupies the frame store's write port. Between packets ``in_ready`` is high only when a frame header could be accepted, so configuration beats and discarded beats wait as a header would.
 
 A frame header is accepted only when a frame slot is free and the erasure-flag macro that the frame will use has been cleared by the frame two ahead of it. A frame that arrives while the slot it needs is busy waits with ``in_ready`` low on its header beat.
 
@@ -92,7 +92,7 @@ bits       field                 meaning
 
 A bit counts in ``corrected`` once for each sweep in which the column written back differs from the column read there, so a bit inverted in one sweep and restored in a later one counts twice. A bypass frame has a status word of 0x8000_0000. The exact decoding rules are in the specification, section Decoding.
 
-The output unit has an asynchronous FIFO of 8 entries. With ``out_ready`` held high, a frame leaves at the rate at which the core reads it from the frame store.
+The output unit has an asynchronous FIFO of 8 entries. With ``out_ready`` held high, a frame takes about 290 ``clk_core`` cycles to leave, which is set by the FIFO's pointer round trip and is well inside the frame slot.
 
 Memory test access
 ------------------
@@ -100,8 +100,8 @@ Memory test access
 Test access reaches one of the ten macros at a time, from ``clk_core``, through the wrappers' request path.
 
 1. Raise ``bist_en`` and hold it. A frame whose header was already accepted is received in full, and then ``in_ready`` stays low. Frames already accepted are decoded and sent to the output FIFO.
-2. ``bist_ready`` rises once every frame slot is empty. Requests are carried out only while ``bist_ready`` is high and are ignored otherwise.
-3. Lower ``bist_en``. ``bist_ready`` falls on the next edge, both erasure-flag macros are cleared, and ``in_ready`` rises when the clear is done.
+2. ``bist_ready`` rises once every frame slot is empty. A request is carried out when ``bist_ready`` was high at the edge that samples it, and is ignored otherwise.
+3. Lower ``bist_en``. ``bist_ready`` falls on the edge after the one that samples ``bist_en`` low, both erasure-flag macros are cleared, and ``in_ready`` rises when the clear is done.
 
 =============  =========================  =================================  ===================================
 ``bist_sel``   target                     write (``bist_we``)                read (``bist_re``)

@@ -1,0 +1,125 @@
+SHELL := /bin/bash
+DESIGN := delavan
+BUILD := build/$(DESIGN)
+THREADS ?= 4
+
+STAGE := flow/scripts/stage.sh
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETUP := flow/delavan/setup.tcl flow/lib/kit.tcl
+OPENROAD := env THREADS=$(THREADS) openroad -no_init -exit
+
+.PHONY: ci ci-model ci-function ci-early ci-xprop synth floorplan global-place resize place cts ci-place check-constraints \
+	check-floorplan check-floorplan-negative early clean
+
+synth:
+	@$(STAGE) $(STAMPS)/1_synth $(BUILD)/1_synth.v $(LOGS)/1_synth.log \
+	  design.json $(RTL) flow/synth.tcl flow/delavan/setup.tcl -- \
+	  env RTL_FILES="$(RTL)" yosys -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) $(STAMPS)/2_1_floorplan $(BUILD)/2_1_floorplan.odb $(LOGS)/2_1_floorplan.log \
+	  $(STAMPS)/1_synth $(SETUP) flow/delavan/floorplan.tcl flow/scripts/floorplan.tcl -- \
+	  $(OPENROAD) flow/scripts/floorplan.tcl
+	@$(STAGE) $(STAMPS)/2_2_scan $(BUILD)/2_2_scan.odb $(LOGS)/2_2_scan.log \
+	  $(STAMPS)/2_1_floorplan $(SETUP) flow/delavan/scan.tcl flow/scripts/scan.tcl -- \
+	  $(OPENROAD) flow/scripts/scan.tcl
+	@$(STAGE) $(STAMPS)/2_3_pdn $(BUILD)/2_3_pdn.odb $(LOGS)/2_3_pdn.log \
+	  $(STAMPS)/2_2_scan $(SETUP) flow/delavan/pdn.tcl flow/scripts/pdn.tcl -- \
+	  $(OPENROAD) flow/scripts/pdn.tcl
+
+global-place: floorplan
+	@$(STAGE) $(STAMPS)/3_1_gplace $(BUILD)/3_1_gplace.odb $(LOGS)/3_1_gplace.log \
+	  $(STAMPS)/2_3_pdn $(SETUP) flow/delavan/func.sdc flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl -- \
+	  $(OPENROAD) flow/scripts/global_place.tcl
+
+resize: global-place
+	@$(STAGE) $(STAMPS)/3_2_resize $(BUILD)/3_2_resize.odb $(LOGS)/3_2_resize.log \
+	  $(STAMPS)/3_1_gplace $(SETUP) flow/delavan/func.sdc flow/scripts/resize.tcl -- \
+	  $(OPENROAD) flow/scripts/resize.tcl
+
+place: resize
+	@$(STAGE) $(STAMPS)/3_3_place $(BUILD)/3_3_place.odb $(LOGS)/3_3_place.log \
+	  $(STAMPS)/3_2_resize $(SETUP) flow/delavan/func.sdc flow/scripts/detail_place.tcl -- \
+	  $(OPENROAD) flow/scripts/detail_place.tcl
+	@$(STAGE) $(STAMPS)/placed_png $(BUILD)/reports/placed.png $(LOGS)/placed_png.log \
+	  $(STAMPS)/3_3_place flow/scripts/layout_image.py -- \
+	  openroad -python -no_init flow/scripts/layout_image.py $(BUILD)/3_3_place.odb $(BUILD)/reports/placed.png
+
+cts: place
+	@$(STAGE) $(STAMPS)/4_cts $(BUILD)/4_cts.odb $(LOGS)/4_cts.log \
+	  $(STAMPS)/3_3_place $(SETUP) flow/delavan/func.sdc flow/delavan/clock.tcl flow/scripts/clock_tree.tcl -- \
+	  $(OPENROAD) flow/scripts/clock_tree.tcl
+
+ci-place: global-place
+	@$(MAKE) --no-print-directory check-constraints ODB=$(BUILD)/3_1_gplace.odb
+	@$(MAKE) --no-print-directory check-floorplan-run ODB=$(BUILD)/3_1_gplace.odb
+
+# constraints read with warnings fatal and every endpoint constrained, in both modes
+ODB ?= $(BUILD)/3_3_place.odb
+check-constraints:
+	@for sdc in flow/delavan/func.sdc flow/delavan/shift.sdc; do \
+	  log=$(LOGS)/check_$$(basename $$sdc .sdc).log; \
+	  ODB=$(ODB) SDC=$$sdc $(OPENROAD) flow/scripts/check_constraints.tcl > $$log 2>&1 \
+	    || { tail -n 30 $$log; echo "$$sdc: constraint check failed, see $$log"; exit 1; }; \
+	  tail -n 1 $$log; \
+	done
+
+check-floorplan: place
+	@$(MAKE) --no-print-directory check-floorplan-run ODB=$(BUILD)/3_3_place.odb
+
+.PHONY: check-floorplan-run
+check-floorplan-run:
+	@ODB=$(ODB) NETLIST=$(BUILD)/1_synth.v \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components"; \
+	  exit $${PIPESTATUS[0]}
+
+# the check must fail on a moved bank and on a changed routing setting
+NEGATIVE := build/flow/negative
+check-floorplan-negative: global-place
+	@mkdir -p $(NEGATIVE)
+	@if MOVE_MACRO=fs5 ODB=$(BUILD)/3_1_gplace.odb NETLIST=$(BUILD)/1_synth.v \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(NEGATIVE)/moved_bank.log 2>&1; then \
+	  echo "check_floorplan passed a moved bank"; exit 1; fi
+	@grep -h "^FAIL" $(NEGATIVE)/moved_bank.log
+	@grep -q "^FAIL  fs1 above fs5" $(NEGATIVE)/moved_bank.log
+	@sed 's/^set signal_layers .*/set signal_layers Metal2-Metal5/' flow/delavan/setup.tcl > $(NEGATIVE)/setup.tcl
+	@if ODB=$(BUILD)/3_1_gplace.odb NETLIST=$(BUILD)/1_synth.v SETUP=$(NEGATIVE)/setup.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(NEGATIVE)/layers.log 2>&1; then \
+	  echo "check_floorplan passed a changed routing setting"; exit 1; fi
+	@grep -h "^FAIL" $(NEGATIVE)/layers.log
+	@grep -q "^FAIL  signal routing on Metal1 to Metal5" $(NEGATIVE)/layers.log
+	@echo "check_floorplan failed both bad inputs, as it must"
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_place.odb
+
+clean:
+	rm -rf $(BUILD) $(NEGATIVE)
+
+# the test command of the repository: every step runs, and the last line counts them
+CI_STEPS := model function place floorplan-negative early xprop
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then pass=$$((pass + 1)); else fail=$$((fail + 1)); echo "== ci step $$step failed"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+ci-model:
+	python3 model/check_model.py
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-early: global-place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_gplace.odb
+
+ci-xprop: synth
+	@$(MAKE) --no-print-directory check-xprop CHECK_XPROP_NETLIST=$(BUILD)/1_synth.v
+
+include scripts/checks.mk
+
+ci-floorplan-negative: check-floorplan-negative

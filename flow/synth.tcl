@@ -1,0 +1,51 @@
+yosys -import
+source flow/delavan/setup.tcl
+
+set netlist $build_dir/1_synth.v
+set stat_report $report_dir/synth_stat.txt
+file mkdir $report_dir
+
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+
+proc read_design {design liberty_files args} {
+  design -reset
+  foreach lib $liberty_files {
+    read_liberty -lib $lib
+  }
+  read_slang --top $design {*}$args {*}$::env(RTL_FILES)
+  hierarchy -check -top $design
+  chformal -remove
+  delete {t:$print}
+}
+
+proc map_cells {liberty delay dont_use_args} {
+  # keep register names for equivalence
+  splitnets
+  yosys rename -wire {t:$_*DFF*}
+  dfflibmap -liberty $liberty {*}$dont_use_args
+  opt
+  abc -liberty $liberty -D $delay {*}$dont_use_args
+  opt_clean -purge
+}
+
+# count by module, from a run that keeps the hierarchy
+read_design $design $corner_libs(slow) --keep-hierarchy
+synth -top $design
+map_cells $synth_liberty $synth_delay_ps $dont_use_args
+tee -q -o $stat_report stat -liberty $synth_liberty
+
+# the netlist itself is synthesized flat
+read_design $design $corner_libs(slow)
+synth -top $design -flatten
+map_cells $synth_liberty $synth_delay_ps $dont_use_args
+setundef -zero
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+check -assert
+tee -q -a $stat_report stat -liberty $synth_liberty
+
+write_verilog -noattr -noexpr -nohex -nodec $netlist
