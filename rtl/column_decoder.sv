@@ -321,25 +321,42 @@ module column_decoder (
     failed_3 <= failed;
   end
 
-  // stage 4, result
-  function automatic logic [5:0] ones(input logic [31:0] bits);
+  // stage 4, result and the byte counts of the inverted bits
+  function automatic logic [3:0] ones(input logic [7:0] bits);
     ones = '0;
-    for (int i = 0; i < 32; i++)
-      ones += 6'(bits[i]);
+    for (int i = 0; i < 8; i++)
+      ones += 4'(bits[i]);
   endfunction
 
   logic [31:0] inverted;
 
   assign inverted = failed_3 ? pending_3 : pending_3 ^ correction_3;
 
+  logic        valid_4;
+  logic [31:0] data_4;
+  logic        failed_4;
+  logic [3:0]  count_4 [4];
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) result_valid <= 1'b0;
-    else result_valid <= valid_3;
+    if (!rst_n) valid_4 <= 1'b0;
+    else valid_4 <= valid_3;
 
   always_ff @(posedge clk) begin
-    result_data <= failed_3 ? word_3 : word_3 ^ correction_3;
-    result_failed <= failed_3;
-    result_changed <= ones(inverted);
+    data_4 <= failed_3 ? word_3 : word_3 ^ correction_3;
+    failed_4 <= failed_3;
+    for (int k = 0; k < 4; k++)
+      count_4[k] <= ones(inverted[8*k +: 8]);
+  end
+
+  // stage 5, the count of inverted bits
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) result_valid <= 1'b0;
+    else result_valid <= valid_4;
+
+  always_ff @(posedge clk) begin
+    result_data <= data_4;
+    result_failed <= failed_4;
+    result_changed <= 6'(count_4[0]) + 6'(count_4[1]) + 6'(count_4[2]) + 6'(count_4[3]);
   end
 
 endmodule

@@ -4,7 +4,7 @@ package delavan_pkg;
   localparam int ROW_LANES = 4;
 
   // fixed unit latencies, in clk_core cycles
-  localparam int COLUMN_LATENCY = 5;
+  localparam int COLUMN_LATENCY = 6;
   localparam int ROW_LANE_INTERVAL = 6;
 
   // packet tags in in_data[31:24] of a header beat
