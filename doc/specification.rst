@@ -124,7 +124,7 @@ Common constants are in ``delavan_pkg``. ``ROW_LANES`` is the sizing parameter, 
 Column decoder
 ~~~~~~~~~~~~~~
 
-The column decoder takes one column a cycle and returns it ``COLUMN_LATENCY`` cycles later. It holds two erasure locators: the active one, which travels with every column through the pipeline, and the next one. A load computes the next locator from a 32-bit row flag mask, and the first column of a sweep makes it active.
+The column decoder takes one column a cycle and returns it ``COLUMN_LATENCY`` cycles later. ``COLUMN_LATENCY`` is 6. It holds two erasure locators: the active one, which travels with every column through the pipeline, and the next one. A load computes the next locator from a 32-bit row flag mask, and the first column of a sweep makes it active.
 
 =====================  =====  =====  ===============================================================
 signal                 dir    width  meaning
@@ -211,7 +211,7 @@ sweep 2                                                  256
 total                                                    592 at 4 lanes, 636 at 2, 576 at 8
 =======================================================  =======================================
 
-The frame slot is 640 cycles, so the block keeps up with a source at line rate with every lane count from 2 to 8. Consecutive sweeps start at least 257 cycles apart, because the row solver's ``sweep_start`` falls in the cycle between the last column of one sweep and the first of the next. The measured period is 584 cycles at four lanes. The next frame arrives during this frame's decoding. It needs 257 beats and gets three cycles in four on the write port while a sweep writes back, so it is complete after about 345 cycles. Each extra iteration adds a row solve and a sweep, and a frame with a limit above 2 holds the decoder for that much longer.
+The frame slot is 640 cycles, so the block keeps up with a source at line rate with every lane count from 2 to 8. Consecutive sweeps start at least 257 cycles apart, because the row solver's ``sweep_start`` falls in the cycle between the last column of one sweep and the first of the next. The bench measures 585 cycles a frame at four lanes (run ``workload``). The next frame arrives during this frame's decoding. It needs 257 beats and gets three cycles in four on the write port while a sweep writes back, so it is complete after about 345 cycles. Each extra iteration adds a row solve and a sweep, and a frame with a limit above 2 holds the decoder for that much longer.
 
 Clocks, resets and test
 -----------------------
