@@ -63,7 +63,9 @@
       "+test=out_reset",
       "+test=backpressure",
       "+test=bist",
-      "+test=heavy"
+      "+test=heavy",
+      "+test=erasures",
+      "+test=solve"
     ],
     "timescale": "1ns/1ps"
   },

@@ -100,7 +100,7 @@ Memory test access
 Test access reaches one of the ten macros at a time, from ``clk_core``, through the wrappers' request path.
 
 1. Raise ``bist_en`` and hold it. A frame whose header was already accepted is received in full, and then ``in_ready`` stays low. Frames already accepted are decoded and sent to the output FIFO.
-2. ``bist_ready`` rises once every frame slot is empty. A request is carried out when ``bist_ready`` was high at the edge that samples it, and is ignored otherwise.
+2. ``bist_ready`` rises once every frame slot is empty, at the earliest on the fifth rising edge after the edge that samples ``bist_en`` high. A frame header accepted up to the edge at which ``in_ready`` falls holds a slot and is decoded and sent before ``bist_ready`` rises. A request is carried out when ``bist_ready`` was high at the edge that samples it, and is ignored otherwise.
 3. Lower ``bist_en``. ``bist_ready`` falls on the edge after the one that samples ``bist_en`` low, both erasure-flag macros are cleared, and ``in_ready`` rises when the clear is done.
 
 =============  =========================  =================================  ===================================
@@ -113,9 +113,9 @@ Test access reaches one of the ten macros at a time, from ``clk_core``, through 
 13 to 15       none                       ignored                            returns 0
 =============  =========================  =================================  ===================================
 
-Only bits whose mask bit is 1 are written. The mask is all ones after every reset of ``clk_core``. A request is sampled by the port registers at a rising edge of ``clk_core``. Read data appears on ``bist_rdata`` after the fourth rising edge that follows the sampling edge, and holds until the next read. A write is complete before any request sampled one or more cycles later reaches the macro, so a read in the cycle after a write returns the new word. When ``bist_we`` and ``bist_re`` are high together, the write is made and the read is ignored. Requests may be made in every cycle.
+Only bits whose mask bit is 1 are written. The mask is all ones after every reset of ``clk_core``, and keeps its value across test access. A request is sampled by the port registers at a rising edge of ``clk_core``. Read data appears on ``bist_rdata`` after the fourth rising edge that follows the sampling edge, and holds until the next read. A write is complete before any request sampled one or more cycles later reaches the macro, so a read in the cycle after a write returns the new word. When ``bist_we`` and ``bist_re`` are high together, the write is made and the read is ignored. Requests may be made in every cycle.
 
-Leaving test access clears the erasure-flag macros but not the frame store, whose contents are overwritten by the next frames.
+Leaving test access clears the erasure-flag macros but not the frame store, whose contents are overwritten by the next frames. The contents of the macros after a core reset are not specified.
 
 Resets
 ------
@@ -126,7 +126,7 @@ Both resets are asserted asynchronously and released through a synchronizer of t
 event                         effect
 ============================  ========================================================================
 ``rst_core_n`` asserted       ``in_ready`` and ``bist_ready`` fall at once. Every frame in the block is dropped, accepted frames that were not yet sent included. Configuration returns to its reset values. The output domain sees the reset within three ``clk_out`` cycles, drops the frame it is sending, and lowers ``out_valid`` on a ``clk_out`` edge.
-``rst_core_n`` released       Both erasure-flag macros are cleared (256 cycles), and then ``in_ready`` rises. The first accepted beat can be a frame header.
+``rst_core_n`` released       Both erasure-flag macros are cleared (256 cycles), and then ``in_ready`` rises, at the earliest 258 cycles after the pin rises. The first accepted beat can be a frame header.
 ``rst_out_n`` asserted        ``out_valid`` falls at once. The core domain sees the reset within three ``clk_core`` cycles, drops the frame that the output unit is reading or sending, and frees its slot. Frames that were decoded but not yet started are kept. Input and decoding go on.
 ``rst_out_n`` released        After the core domain has seen the release, the next kept frame is sent from its first beat. The first beat can be taken in the first ``clk_out`` cycle in which ``out_valid`` is high.
 ============================  ========================================================================

@@ -2,6 +2,7 @@
 """Writes the testbench cases tests/cases/NAME.in.hex and NAME.exp.hex from the reference model."""
 
 import argparse
+import itertools
 import pathlib
 import random
 import sys
@@ -235,6 +236,161 @@ def three_errors_frame(rng, row_count=6, rest_two=False):
     if rest_two:
         two_errors_per_row(channel, rng, [r for r in range(ROWS) if r not in rows])
     return channel, rows
+
+
+def failing_column(rng, rows, weight):
+    """A column pattern that the column decoder rejects without erasures."""
+    rows = list(rows)
+    while True:
+        word = mask_of(rng.sample(rows, weight))
+        if not model.decode_word(word, [], model.COLUMN_CODE).ok:
+            return word
+
+
+def column_words_over(rows):
+    """Every weight-8 column codeword that holds the five given rows."""
+    base = mask_of(rows)
+    others = [r for r in range(ROWS) if r not in rows]
+    words = []
+    for extra in itertools.combinations(others, 3):
+        word = base | mask_of(extra)
+        if model.COLUMN_CODE.is_codeword(word):
+            words.append(word)
+    return words
+
+
+def lose_dirty_rows(channel, rng):
+    for r in sorted(set(r for r, c in channel.errors())):
+        channel.lose(r, rng.randrange(1, 256))
+
+
+def anchor_frame(rng, flagged, hidden, columns, stale=(), whole=True):
+    """Every row with an error is lost, so sweep 1 runs without erasures. The flagged columns fail
+    there, and the other errors lie in column codewords that sweep 1 leaves alone, placed first in
+    the stale columns. Five anchor rows fail the row solve, so sweep 2 decodes every column with
+    five erasures and any wrong row correction or extra row flag makes a column fail. With up to
+    two flagged columns the first anchor has errors in exactly the flagged and stale columns."""
+    limit = (5 - flagged) // 2 if flagged <= 5 else 2
+    while True:
+        anchors = rng.sample(range(ROWS), 5)
+        words = column_words_over(anchors) if flagged <= 5 else []
+        if flagged > 5 or len(words) >= 3:
+            break
+    whole_row = anchors[0] if whole and flagged <= 2 and len(stale) == 5 - flagged and hidden >= len(stale) - 3 else None
+    others = [r for r in range(ROWS) if r not in anchors]
+    order = list(stale) + [c for c in rng.sample(range(COLUMNS), COLUMNS) if c not in stale and c not in columns]
+    patterns = {}
+    load = [0] * ROWS
+    hidden_words = rng.sample(words, 3) if flagged <= 5 else []
+    for word in hidden_words:
+        for r in bits_of(word):
+            load[r] += 1
+    for index in range(hidden):
+        for _ in range(2000):
+            word = column_codeword(rng, 6)
+            if whole_row is not None and (word >> whole_row & 1) != (len(hidden_words) < len(stale)):
+                continue
+            if all(r == whole_row if r in anchors else load[r] < limit for r in bits_of(word)):
+                hidden_words.append(word)
+                for r in bits_of(word):
+                    load[r] += 1
+                break
+    for c, word in zip(order, hidden_words):
+        patterns[c] = word
+    for c in columns:
+        if flagged <= 5:
+            while True:
+                word = failing_column(rng, range(ROWS), rng.randint(3, 14))
+                if whole_row is None or word >> whole_row & 1:
+                    break
+        else:
+            while True:
+                extra = [r for r in rng.sample(others, rng.randint(0, 4)) if load[r] < 2]
+                word = mask_of(anchors) | mask_of(extra)
+                if not model.decode_word(word, [], model.COLUMN_CODE).ok:
+                    break
+            for r in extra:
+                load[r] += 1
+        patterns[c] = word
+    channel = Channel.random(rng)
+    for c, word in patterns.items():
+        channel.add_column(c, word)
+    lose_dirty_rows(channel, rng)
+    return channel, sorted(columns), mask_of(anchors)
+
+
+def covering_columns(rng, count, covered, avoid=()):
+    """Flagged columns, in erasure order, that add the most unseen bit values of each erasure
+    position and nibble values of each locator unit (positions 0, 2 and 4 share one, 1 and 3 the other)."""
+    best = None
+    for trial in range(300):
+        if count <= 16 and trial % 2:
+            band = rng.randrange(16)
+            pool = [c for c in range(16 * band, 16 * band + 16) if c not in avoid]
+        else:
+            pool = [c for c in range(COLUMNS) if c not in avoid]
+        if len(pool) < count:
+            continue
+        columns = sorted(rng.sample(pool, count))
+        items = set()
+        for position, c in enumerate(columns[:5]):
+            unit = position % 2
+            items |= {("low", unit, c & 15), ("high", unit, c >> 4), ("edge", unit, c == 255)}
+            items |= {("bit", position, b, c >> b & 1) for b in range(8)}
+        gain = len(items - covered)
+        if best is None or gain > best[0]:
+            best = (gain, columns, items)
+    return best[1], best[2]
+
+
+def wide_frame(rng, columns):
+    """Six rows of one column codeword fail the row solve, and every flagged column holds exactly two
+    of their bits, so sweep 2 runs without erasures with every flagged column at two errors."""
+    channel = Channel.random(rng)
+    word = column_codeword(rng, 6)
+    rows = bits_of(word)
+    others = [r for r in range(ROWS) if r not in rows]
+    hidden = rng.choice([c for c in range(COLUMNS) if c not in columns])
+    channel.add_column(hidden, word)
+    for c in columns:
+        while True:
+            pattern = mask_of(rng.sample(rows, 2) + rng.sample(others, rng.randint(1, 12)))
+            if not model.decode_word(pattern, [], model.COLUMN_CODE).ok:
+                break
+        channel.add_column(c, pattern)
+    lose_dirty_rows(channel, rng)
+    return channel, sorted(columns), word
+
+
+def erased_frame(rng, lost, carriers=0):
+    """Lost rows with random data, one or two arrival errors in every other row, and carrier rows whose
+    row codewords pass arrival and leave one error in a column, or two where the carriers overlap.
+    Returns the channel and the columns that carry errors outside the lost rows."""
+    channel = Channel.random(rng)
+    rest = [r for r in range(ROWS) if r not in lost]
+    first = row_codeword(rng)
+    carried = 0
+    for index, r in enumerate(rng.sample(rest, carriers)):
+        word = first
+        while index > 0 and (word == first or bin(word & first).count("1") < 2):
+            word = row_codeword(rng)
+        channel.add_row(r, word)
+        carried |= word
+    for r in rest:
+        for c in rng.sample(range(COLUMNS), rng.choice((1, 2))):
+            channel.flip(r, c)
+    for r in lost:
+        channel.lose(r, rng.choice((0xFF, 1 << rng.randrange(8))), rng.getrandbits(COLUMNS))
+    return channel, bits_of(carried)
+
+
+def failed_within(columns):
+    def check(result, channel):
+        found = result.sweeps[0].failed_columns
+        if not found or not set(found) <= set(columns):
+            return "sweep 1 failed columns %s, not among %s" % (found, columns)
+        return None
+    return check
 
 
 def four_sweep_pattern(seed):
@@ -598,6 +754,18 @@ def mixed_case(name, description, seed, count):
     return case
 
 
+def bist_case():
+    case = mixed_case("bist", "8 frames of mixed patterns around memory test access, then 7 single-sweep frames "
+                      "that arrive as test access is requested", 808, 8)
+    case.config(1)
+    for _ in range(7):
+        lost = case.rng.sample(range(ROWS), 5)
+        channel, _ = erased_frame(case.rng, lost)
+        case.frame(channel, "five lost rows, arrival errors in every other row, header offered as bist_en rises",
+                   all_of(exact, arrival(mask_of(lost))))
+    return case
+
+
 def heavy_case():
     case = Case("heavy", "frames beyond the limit: many lost rows, many errors, frames that fail", 909)
     rng = case.rng
@@ -653,6 +821,109 @@ def heavy_case():
     return case
 
 
+def erasures_case():
+    case = Case("erasures", "single sweeps with every row as each of up to five erasures", 1010)
+    rng = case.rng
+    case.config(1)
+    for first in range(ROWS - 4):
+        lost = list(range(first, first + 5))
+        channel, carried = erased_frame(rng, lost, 1)
+        case.frame(channel, "lost rows %d to %d, one carrier row beyond the column code" % (first, first + 4),
+                   all_of(arrival(mask_of(lost)), failed_within(carried)))
+    for lost in ([30, 31], [31], [0, 1], [0, 1, 2], rng.sample(range(ROWS), 3), rng.sample(range(ROWS), 1), []):
+        carriers = 2 if len(lost) <= 1 else 1
+        channel, _ = erased_frame(rng, lost, carriers)
+        rows = ", ".join(str(r) for r in lost) if lost else "none"
+        case.frame(channel, "lost rows %s, %d carrier rows" % (rows, carriers),
+                   all_of(exact, arrival(mask_of(lost)), sweep_failed(1, [])))
+    for lost, carriers in ((rng.sample(range(ROWS), 2), 2), (rng.sample(range(ROWS), 4), 1)):
+        channel, carried = erased_frame(rng, lost, carriers)
+        case.frame(channel, "%d lost rows, %d carrier rows, beyond the column code" % (len(lost), carriers),
+                   failed_within(carried))
+    return case
+
+
+def solve_case():
+    case = Case("solve", "row solves in which every row answer is checked by sweep 2, against a slow output", 1111)
+    rng = case.rng
+    covered = set()
+    # first five failed columns of the last sweep, which the next row solve holds beyond its erasures
+    register = [0] * 5
+
+    def add(channel, note, check):
+        case.frame(channel, note, check)
+        for sweep in model.decode_frame(channel.received, channel.lost_rows).sweeps:
+            for index, c in enumerate(sweep.failed_columns[:5]):
+                register[index] = c
+
+    def anchored(flagged, hidden, columns=None):
+        stale = register[flagged:] if flagged <= 5 else []
+        for attempt in range(100):
+            items = set()
+            chosen = columns
+            if chosen is None:
+                chosen, items = covering_columns(rng, flagged, covered if flagged <= 5 else set(), stale)
+            channel, flagged_columns, anchors = anchor_frame(rng, flagged, hidden, chosen, stale, attempt < 50)
+            result = model.decode_frame(channel.received, channel.lost_rows)
+            trace = result.sweeps[0]
+            if trace.failed_columns == flagged_columns and trace.solve_flags == anchors and result.rows == channel.sent:
+                break
+        else:
+            raise CaseError("solve: no anchor frame with %d flagged columns" % flagged)
+        if flagged <= 5:
+            covered.update(items)
+        add(channel, "%d flagged columns, %d more hidden columns, five anchor rows" % (flagged, hidden),
+            all_of(exact, sweep_failed(1, flagged_columns), solve(1, anchors)))
+
+    def wide(flagged, columns=None):
+        items = set()
+        if columns is None:
+            columns, items = covering_columns(rng, flagged, covered)
+        covered.update(items)
+        for _ in range(100):
+            channel, flagged_columns, word = wide_frame(rng, columns)
+            result = model.decode_frame(channel.received, channel.lost_rows)
+            if result.sweeps[0].failed_columns == flagged_columns and result.sweeps[0].solve_flags == word:
+                break
+        else:
+            raise CaseError("solve: no wide frame with %d flagged columns" % flagged)
+        add(channel, "%d flagged columns, six rows of a column codeword fail the row solve" % flagged,
+            all_of(sweep_failed(1, flagged_columns), solve(1, word), status_is(result.status), sweep_failed(2, [])))
+
+    def noise():
+        add(random_error_frame(rng, 0.05), "random errors, fails", failing)
+
+    wide(5)
+    anchored(0, 2)
+    anchored(6, 0)
+    anchored(1, 2)
+    wide(4)
+    anchored(2, 1)
+    noise()
+    wide(5)
+    anchored(3, 1)
+    wide(5)
+    anchored(0, 4)
+    noise()
+    anchored(7, 0)
+    wide(5, [0, 1, 2, 3, 4])
+    anchored(1, 3)
+    wide(4)
+    anchored(3, 0, [0, 1, 2])
+    noise()
+    anchored(2, 2)
+    wide(5)
+    anchored(1, 1)
+    anchored(6, 2)
+    wide(4)
+    anchored(0, 2)
+    noise()
+    wide(5)
+    anchored(3, 2)
+    anchored(2, 0)
+    return case
+
+
 def all_cases():
     return [
         workload_case("workload", "16 frames at full rate, two errors in every row, some lost and failing rows",
@@ -664,8 +935,10 @@ def all_cases():
         mixed_case("core_reset", "10 frames of mixed patterns for the core reset run", 505, 10),
         mixed_case("out_reset", "10 frames of mixed patterns for the output reset run", 606, 10),
         mixed_case("backpressure", "10 frames of mixed patterns against output backpressure", 707, 10),
-        mixed_case("bist", "8 frames of mixed patterns around memory test access", 808, 8),
+        bist_case(),
         heavy_case(),
+        erasures_case(),
+        solve_case(),
     ]
 
 

@@ -164,6 +164,7 @@ module delavan
 
   // test access grant
   logic [3:0] slot_busy;
+  logic       header_valid;
   logic       clear_busy;
   logic       input_idle;
   logic       arrival_empty;
@@ -171,10 +172,19 @@ module delavan
   logic       clear_start;
   logic       hold;
 
+  // a header accepted up to the edge at which in_ready falls reaches slot_busy three cycles
+  // after test_enable rises, so the grant waits for test_enable to be steady that long
+  logic [2:0] test_settle;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) test_settle <= 3'b000;
+    else test_settle <= {test_settle[1:0], test_enable};
+  end
+
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) bist_ready <= 1'b0;
-    else bist_ready <= test_enable & ~|slot_busy & ~clear_busy & input_idle
-                     & arrival_empty & correction_empty;
+    else bist_ready <= test_enable & &test_settle & ~(beat_present & beat_taken) & ~header_valid
+                     & ~|slot_busy & ~clear_busy & input_idle & arrival_empty & correction_empty;
   end
 
   // a request sampled on the last granted edge runs one cycle after bist_ready falls, so the clear waits for it
@@ -182,7 +192,6 @@ module delavan
   assign hold = test_enable | bist_ready | test_granted | clear_busy;
 
   // units
-  logic        header_valid;
   logic [1:0]  header_slot;
   logic [2:0]  header_limit;
   logic        header_bypass;

@@ -14,9 +14,11 @@ module delavan_tb;
   localparam longint LINE_CYCLES = 640;
   localparam longint LINE_SLACK = 64;
   localparam longint CLEAR_MIN = 256;
+  localparam longint RELEASE_EDGES = 2;
   localparam longint CLEAR_MAX = 300;
   localparam int FRAMES_IN_BLOCK = 6;
   localparam int BIST_READY_LIMIT = 20000;
+  localparam int RACE_FRAMES = 7;
   localparam int READ_QUEUE = 64;
   localparam real OUT_PERIOD = 8.0;
   localparam real OUT_PHASE = 1.37;
@@ -89,6 +91,7 @@ module delavan_tb;
   int    pacing = PACE_FULL;
   bit    out_random_stalls = 1'b0;
   bit    out_long_stalls = 1'b0;
+  bit    out_slow = 1'b0;
   bit    core_reset_test = 1'b0;
   bit    out_reset_test = 1'b0;
   bit    bist_test = 1'b0;
@@ -138,11 +141,13 @@ module delavan_tb;
   int     accepted_total = 0;
   int     accepted_since_reset = 0;
   longint line_start = -1;
+  int     held_header = -1;
   bit     line_failed = 1'b0;
   int     input_stall = 0;
   int     input_stall_max = 0;
   bit     clear_watch = 1'b0;
   longint clear_from = 0;
+  longint clear_min = CLEAR_MIN;
   string  clear_cause = "";
   int     bist_exits_served = 0;
   bit     block_full_reported = 1'b0;
@@ -259,6 +264,7 @@ module delavan_tb;
         rst_core_n = 1'b1;
         clear_watch = 1'b1;
         clear_from = core_cycle;
+        clear_min = CLEAR_MIN + RELEASE_EDGES;
         clear_cause = "core reset release";
         rdata_baseline_at = core_cycle + 6;
       end
@@ -310,11 +316,12 @@ module delavan_tb;
   endtask
 
   function automatic bit want_core_reset();
-    if (!rst_core_n || !core_reset_test) return 1'b0;
+    if (!rst_core_n) return 1'b0;
     if (core_reset_requests != core_resets_served) begin
       core_resets_served = core_reset_requests;
       return 1'b1;
     end
+    if (!core_reset_test) return 1'b0;
     // second reset with a frame half received and one decoding
     return core_reset_count == 2 && accepted_since_reset >= 2 && data_left == DATA_BEATS - 100;
   endfunction
@@ -355,13 +362,16 @@ module delavan_tb;
       bist_exits_served = bist_exits;
       clear_watch = 1'b1;
       clear_from = bist_exit_cycle;
+      clear_min = CLEAR_MIN;
       clear_cause = "the end of test access";
     end
     if (clear_watch && rst_core_n) begin
       rise = core_cycle - clear_from;
       if (in_ready === 1'b1) begin
-        if (rise < CLEAR_MIN)
-          core_error($sformatf("in_ready rose %0d cycles after %s, before a 256-word clear", rise, clear_cause));
+        // the logic leaves reset on the second edge after the release, which adds two edges to the clear
+        if (rise < clear_min)
+          core_error($sformatf("in_ready rose %0d cycles after %s, before the %0d that the clear needs", rise,
+                               clear_cause, clear_min));
         clear_watch = 1'b0;
       end else if (rise > CLEAR_MAX) begin
         core_error($sformatf("in_ready still low %0d cycles after %s", rise, clear_cause));
@@ -397,6 +407,7 @@ module delavan_tb;
         PACE_LINE: offer = line_start < 0 || in_sent < line_due(core_cycle + 1);
         default: offer = 1'b1;
       endcase
+      if (in_index == held_header) offer = 1'b0;
       {in_lost, in_first, in_data} = in_lines[in_index][33:0];
     end else begin
       {in_lost, in_first, in_data} = '0;
@@ -578,6 +589,8 @@ module delavan_tb;
       long_stall_left = 3000;
       long_stalls_done++;
       out_ready = 1'b0;
+    end else if (out_slow) begin
+      out_ready = $urandom_range(3) == 0;
     end else if (out_random_stalls) begin
       if (stall_left > 0) begin
         stall_left--;
@@ -885,11 +898,21 @@ module delavan_tb;
 
   task automatic bist_program();
     int trigger;
-    if (frame_total < 3) begin
-      main_error("the bist case needs at least three frames");
+    int race_header [RACE_FRAMES];
+    int found;
+    int offset;
+    if (frame_total < RACE_FRAMES + 3) begin
+      main_error($sformatf("the bist case needs at least %0d frames", RACE_FRAMES + 3));
       return;
     end
-    trigger = frame_total / 2;
+    trigger = (frame_total - RACE_FRAMES) / 2;
+    found = 0;
+    for (int i = 0; i < in_beats; i++)
+      if (frame_of_beat[i] >= frame_total - RACE_FRAMES) begin
+        race_header[found] = i;
+        found++;
+      end
+    held_header = race_header[0];
 
     // requests without bist_en are ignored while frame 0 arrives
     wait (accepted_total >= 1 && data_left > 0 && data_left < 200);
@@ -906,11 +929,42 @@ module delavan_tb;
     $display("note: %t: bist_en raised with frame %0d half received", $realtime, trigger);
     bist_enter(1'b1);
     memory_test();
+    bist_write(4'd10, 8'd0, 32'h0f0f_3c3c);
     bist_leave();
+
+    // bist_en raised from three cycles before to three cycles after a header is offered to an idle block
+    for (int race = 0; race < RACE_FRAMES; race++) begin
+      wait (in_index == race_header[race] && accepted_total == out_next && out_beat == 0 && in_ready === 1'b1);
+      repeat (20) @(negedge clk_core);
+      offset = race - RACE_FRAMES / 2;
+      $display("note: %t: bist_en raised %0d cycles from the offer of the header of frame %0d", $realtime, offset,
+               frame_total - RACE_FRAMES + race);
+      if (offset < 0) begin
+        bist_en = 1'b1;
+        repeat (-offset) @(negedge clk_core);
+      end
+      held_header = race + 1 < RACE_FRAMES ? race_header[race + 1] : -1;
+      if (offset > 0) repeat (offset) @(negedge clk_core);
+      bist_enter(1'b0);
+      bist_read(4'd10, 8'd0);
+      bist_leave();
+      repeat (int'(CLEAR_MAX) + 10) @(negedge clk_core);
+    end
   endtask
 
+  // the mask is kept across test access and set to all ones by a core reset
   task automatic bist_final_check();
     $display("note: %t: test access after the last frame", $realtime);
+    bist_enter(1'b0);
+    read_flags_clear();
+    bist_leave();
+    repeat (int'(CLEAR_MAX) + 10) @(negedge clk_core);
+
+    core_reset_requests++;
+    wait (!rst_core_n);
+    wait (rst_core_n);
+    repeat (int'(CLEAR_MAX) + 10) @(negedge clk_core);
+    $display("note: %t: test access after a core reset", $realtime);
     bist_enter(1'b0);
     read_flags_clear();
     bist_leave();
@@ -952,6 +1006,7 @@ module delavan_tb;
     if (out_reset_test && (frames_dropped < 1 || frames_dropped > 3))
       main_error($sformatf("%0d frames dropped at two output resets", frames_dropped));
     if (out_long_stalls && long_stalls_done != 3) main_error("long output stalls did not all happen");
+    if (bist_test && core_reset_count != 2) main_error("the core reset after test access did not happen");
     if (bist_test && bist_reads_checked < 5000)
       main_error($sformatf("only %0d test reads checked", bist_reads_checked));
     $display("frames: %0d accepted, %0d checked, %0d dropped; longest input stall %0d cycles", accepted_total,
@@ -1008,6 +1063,7 @@ module delavan_tb;
         figure_name = "linerate_frame_cycles";
       end
       "limits", "config": ;
+      "erasures": pacing = PACE_RANDOM;
       "dr2", "heavy": begin
         pacing = PACE_RANDOM;
         out_random_stalls = 1'b1;
@@ -1019,6 +1075,7 @@ module delavan_tb;
         out_long_stalls = 1'b1;
       end
       "bist": bist_test = 1'b1;
+      "solve": out_slow = 1'b1;
       default: main_error($sformatf("unknown test %s", test_name));
     endcase
 
