@@ -194,6 +194,15 @@ module row_lane (
   logic [2:0] odd_set;
   logic [7:0] odd_root;
 
+  // the error locator of each slot, registered in phase 3 so that phase 5
+  // starts the column table from a register
+  logic [3:0][7:0] odd_candidate;
+
+  always_ff @(posedge clk)
+    if (phase[3])
+      for (int slot = 0; slot < 4; slot++)
+        odd_candidate[slot] <= even_s1 ^ subset[ODD_SLOT[slot]][15:8];
+
   always_comb begin
     odd_hit = |slot_hit;
     odd_set = '0;
@@ -201,7 +210,7 @@ module row_lane (
     for (int slot = 0; slot < 4; slot++)
       if (slot_hit[slot]) begin
         odd_set |= slot_set[slot];
-        odd_root |= even_s1 ^ subset[ODD_SLOT[slot]][15:8];
+        odd_root |= odd_candidate[slot];
       end
   end
 
