@@ -2,15 +2,19 @@ SHELL := /bin/bash
 DESIGN := delavan
 BUILD := build/$(DESIGN)
 THREADS ?= 4
+# the thread count stays out of the stage stamps
+export THREADS
 
 STAGE := flow/scripts/stage.sh
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETUP := flow/delavan/setup.tcl flow/lib/kit.tcl
-OPENROAD := env THREADS=$(THREADS) openroad -no_init -exit
+ROUTE := flow/delavan/route.tcl
+OPENROAD := openroad -no_init -exit
 
-.PHONY: ci ci-model ci-function ci-early ci-xprop synth floorplan global-place resize place cts ci-place check-constraints \
+.PHONY: views ci ci-model ci-function ci-early ci-xprop synth floorplan global-place resize place cts global-route route eco final gds signoff \
+	ci-place check-constraints \
 	check-floorplan check-floorplan-negative early clean
 
 synth:
@@ -49,8 +53,62 @@ place: resize
 
 cts: place
 	@$(STAGE) $(STAMPS)/4_cts $(BUILD)/4_cts.odb $(LOGS)/4_cts.log \
-	  $(STAMPS)/3_3_place $(SETUP) flow/delavan/func.sdc flow/delavan/clock.tcl flow/scripts/clock_tree.tcl -- \
+	  $(STAMPS)/3_3_place $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/delavan/clock.tcl flow/scripts/clock_tree.tcl -- \
 	  $(OPENROAD) flow/scripts/clock_tree.tcl
+
+global-route: cts
+	@$(STAGE) $(STAMPS)/5_1_grt $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log \
+	  $(STAMPS)/4_cts $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/scripts/global_route.tcl -- \
+	  $(OPENROAD) flow/scripts/global_route.tcl
+
+route: global-route
+	@$(STAGE) $(STAMPS)/5_2_route $(BUILD)/5_2_route.odb $(LOGS)/5_2_route.log \
+	  $(STAMPS)/5_1_grt $(SETUP) $(ROUTE) flow/scripts/detail_route.tcl -- \
+	  $(OPENROAD) flow/scripts/detail_route.tcl
+
+eco: route
+	@$(STAGE) $(STAMPS)/5_4_eco $(BUILD)/5_4_eco.odb $(LOGS)/5_4_eco.log \
+	  $(STAMPS)/5_2_route $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
+	  $(OPENROAD) flow/scripts/eco.tcl
+
+final: eco
+	@$(STAGE) $(STAMPS)/6_final $(BUILD)/6_final.odb $(LOGS)/6_final.log \
+	  $(STAMPS)/5_4_eco $(SETUP) flow/delavan/func.sdc flow/scripts/final.tcl -- \
+	  $(OPENROAD) flow/scripts/final.tcl
+
+# the platform's technology and layer map are read where they are installed
+KIT_LEFS := $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+	$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+KIT_LAYOUTS := $$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
+	$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+gds: final
+	@$(STAGE) $(STAMPS)/6_gds $(BUILD)/6_final.gds $(LOGS)/6_gds.log \
+	  $(STAMPS)/6_final flow/scripts/stream_gds.py -- \
+	  klayout -b -r flow/scripts/stream_gds.py -rd tech_file=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
+	  -rd def_file=$(BUILD)/6_final.def -rd gds_file=$(BUILD)/6_final.gds -rd top=$(DESIGN) \
+	  -rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)"
+	@$(STAGE) $(STAMPS)/routed_png $(BUILD)/reports/routed.png $(LOGS)/routed_png.log \
+	  $(STAMPS)/6_gds flow/scripts/routed_image.py -- \
+	  klayout -b -r flow/scripts/routed_image.py -rd gds=$(BUILD)/6_final.gds \
+	  -rd layer_properties=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyp -rd image=$(BUILD)/reports/routed.png
+
+# hand-off views: each timing view and its parasitics in a session with only its own corner
+VIEWS := slow typ fast shift layout
+views: gds
+	@for view in $(VIEWS); do \
+	  VIEW=$$view $(OPENROAD) flow/scripts/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/views_$$view.log; echo "view $$view failed, see $(LOGS)/views_$$view.log"; exit 1; }; \
+	done
+	@ls $(BUILD)/views
+
+# every stage to the layout, the whole sign-off run in both modes, then the project's own checks
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 ci-place: global-place
 	@$(MAKE) --no-print-directory check-constraints ODB=$(BUILD)/3_1_gplace.odb

@@ -147,8 +147,10 @@ foreach {first second third fourth} {fs0 fs1 fs2 fs3 fs4 fs5 fs6 fs7} {
   check {$opening >= $min_opening} [format "opening between %s and %s of %.2f um, at least %.0f um" $second $third $opening $min_opening]
 }
 check {[pin_side $macro(ef0)] eq "north" && [pin_side $macro(ef1)] eq "south"} "ef0 pins face north, ef1 pins face south"
-check {[near $bottom(ef0) $top(ef1)] && [near $right(ef0) $core_right] && [near $right(ef1) $core_right]} "ef0 on ef1, flush with the east core edge"
-check {abs($bottom(ef0) - $middle) < 1.0} "flag stack centred in height"
+set flag_gap [expr {$bottom(ef0) - $top(ef1)}]
+check {$flag_gap >= 2.0 && $flag_gap <= 10.0 && [near $right(ef0) $core_right] && [near $right(ef1) $core_right]} \
+  [format "ef0 on ef1, %.2f um apart, flush with the east core edge" $flag_gap]
+check {abs(($bottom(ef0) + $top(ef1)) / 2 - $middle) < 1.0} "flag stack centred in height"
 
 # keep-outs around the macros
 foreach name $names {

@@ -108,8 +108,10 @@ set flag_width [expr {[[$flag(0) getMaster] getWidth] / double($dbu)}]
 set flag_height [expr {[[$flag(0) getMaster] getHeight] / double($dbu)}]
 set flag_x [expr {$core_right - $flag_width}]
 set middle_y [expr {($core_bottom + $core_top) / 2}]
-place_macro -macro_name [$flag(0) getName] -location [list $flag_x $middle_y] -orientation $flag_pins_north -exact
-place_macro -macro_name [$flag(1) getName] -location [list $flag_x [expr {$middle_y - $flag_height}]] -orientation $flag_pins_south -exact
+# abutted, the two macros' edge metal and wells break Metal2 and n-well spacing at the seam
+set flag_gap 4.0
+place_macro -macro_name [$flag(0) getName] -location [list $flag_x [expr {$middle_y + $flag_gap / 2}]] -orientation $flag_pins_north -exact
+place_macro -macro_name [$flag(1) getName] -location [list $flag_x [expr {$middle_y - $flag_gap / 2 - $flag_height}]] -orientation $flag_pins_south -exact
 
 # halos and rows
 set halo [expr {round($macro_halo * $dbu)}]
@@ -127,7 +129,7 @@ foreach y [list $north_y $core_bottom] {
 }
 
 # pins
-set flag_bottom [expr {$middle_y - $flag_height}]
+set flag_bottom [expr {$middle_y - $flag_gap / 2 - $flag_height}]
 set south_top [expr {$core_bottom + $bank_height + $macro_halo}]
 set output_top [expr {$flag_bottom - $macro_halo}]
 set output_bottom [expr {max($south_top, $output_top - $output_pin_span)}]

@@ -13,6 +13,8 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
+# the resets are held released while the chains shift
+set_case_analysis 1 [get_ports {rst_core_n rst_out_n}]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

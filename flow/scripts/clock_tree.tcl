@@ -1,5 +1,6 @@
 source flow/delavan/setup.tcl
 source flow/lib/kit.tcl
+source flow/delavan/route.tcl
 set_thread_count $::env(THREADS)
 
 open_stage $build_dir/3_3_place.odb
@@ -14,7 +15,9 @@ set ::clock_tree_built 1
 read_constraints flow/delavan/func.sdc
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -match_cell_footprint
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+repair_timing -hold -hold_margin $tree_hold_margin -match_cell_footprint
+repair_design -match_cell_footprint
+set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,14 @@
+# clock tree repair
+# leaves 20 ps over the later stepping's 60 ps hold uncertainty
+set tree_hold_margin 0.1
+
+# global route
+# metal2 and metal3 reserved above the flat figure, since crowding there slows detailed routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+set antenna_iterations 3
+
+# detailed route and fill
+set route_end_iteration 40
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,92 @@
+source flow/delavan/setup.tcl
+source flow/lib/kit.tcl
+source flow/delavan/route.tcl
+set_thread_count $::env(THREADS)
+
+# extracted wires load long nets well past the global-route estimate, so slews and setup are repaired against them
+# extraction drops the router's patches, which the router then cannot read back (DRT-1010), so it runs in a session of its own
+set ::env(EXTRACT_ODB) $build_dir/5_2_route.odb
+set ::env(EXTRACT_SPEF) $build_dir/5_4_eco_start.spef
+exec openroad -no_init -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
+
+open_stage $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints flow/delavan/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_4_eco_start.spef
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# cells and their nets before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+# margins for the slow corner's larger RC in sign-off extraction
+set eco_slew_margin 15
+set eco_cap_margin 15
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -match_cell_footprint
+repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+check_placement -verbose
+
+# new, resized, moved or removed cells have their nets routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $state} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+  if {[dict exists $before $name]} {
+    foreach net [lindex [dict get $before $name] 3] { dict set touched $net 1 }
+  }
+}
+dict for {name state} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  foreach net [lindex $state 3] { dict set touched $net 1 }
+}
+
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "$rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+detailed_route -droute_end_iter $route_end_iteration \
+  -output_drc $report_dir/eco_drc.rpt -save_guide_updates -verbose 1
+if {[check_antennas]} {
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
+  check_placement -verbose
+  detailed_route -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/eco_antenna_drc.rpt -save_guide_updates -verbose 1
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_antennas -report_file $report_dir/antenna.rpt
+write_stage 5_4_eco
