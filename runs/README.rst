@@ -26,3 +26,18 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - not run
      - 593,167 after synthesis
      - ``trial_placement.rst``
+   * - first full pass
+     - 752b2c2 (RTL), b8cc58c (flow)
+     - GDS and the whole sign-off run, both modes
+     - -0.119
+     - -0.460
+     - +0.002 (shift, fast), +0.081 (func, fast)
+     - 0
+     - 0 (router and KLayout deck)
+     - 868,561 routed
+     - ``first_full_pass.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e3fd1b4. It holds the changes that the first full pass called for: the two-stage bit count in the column decoder (752b2c2), the test-access grant that waits for a header in flight (0e24b41, found by the bench) and the registered one-error locators of the row lane (e3fd1b4, from the sign-off setup miss). Later RTL changes need a reason from a report, a review or a failing test, recorded with the change.

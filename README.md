@@ -2,15 +2,33 @@
 
 Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. It decodes frames of 32 rows by 256 bits, whose rows are extended BCH(256,239) codewords and whose columns are extended BCH(32,21) codewords, and returns the 21 information rows of each frame with a status word. It runs at 140 MHz on `clk_core`, sends on `clk_out` at 125 MHz, and sustains one frame every 640 core cycles with two iterations (1.8 Gb/s coded). The block holds four frames in eight two-port 256x16 SRAMs and its pending corrections in two two-port 256x32 SRAMs.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 ## Status
 
-The design is not signed off. STATUS_TEXT
+The design is not signed off. The first full pass took the block to a routed, DRC- and LVS-clean GDS and ran the whole sign-off in both modes (SIGNOFF FAIL, 25 checks passed). It missed slow-corner setup by 0.119 ns, the slew limit on 24 pins and the clock skew limit, and its layout is older than the last two RTL commits. Each miss stands in `signoff/pending` with its figure, and `runs/first_full_pass.rst` gives the causes and fixes. The RTL is frozen at commit e3fd1b4 (`runs/README.rst`). The block is one flat level, so its flat timing is its sign-off timing. The stepping B ECO is not written yet.
+
+The locked limits give a planned size of 66,000 cells, twice the specification's estimate of 33,000, so the sign-off size check allows up to 99,000. The design is held to the specification's estimate instead, and the difference is left as it is locked.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-TARGET_ROWS
+| clk_core period | 7.1428 ns (140 MHz) | setup -0.119 ns at slow, 11 endpoints (miss) | first full pass |
+| clk_out period | 8.0 ns (125 MHz) | met | first full pass |
+| hold, function | 40 ps uncertainty, slow and fast | +0.081 ns (fast), +0.194 ns (slow) | first full pass |
+| hold, scan shift | 40 ps uncertainty | +0.002 ns (fast) | first full pass |
+| frame slot | at most 640 cycles, two iterations | 585 cycles | bench run `workload` |
+| line rate | 257 beats in 640 cycles | kept up, 640 cycles a frame | bench run `linerate` |
+| insertion delay | at most 3.0 ns a clock | clk_core 2.968 ns, clk_out 0.914 ns (slow) | first full pass, `scripts/clock_tree.tcl` |
+| clock skew | at most 0.6 ns a clock | clk_core 0.756 ns (miss), clk_out 0.092 ns | first full pass, `scripts/clock_tree.tcl` |
+| maximum transition | 1.2 ns | 24 pins up to 1.577 ns (miss) | first full pass |
+| hold buffers | under 8% of cell area | 4.71% | first full pass, `scripts/hold_buffers.tcl` |
+| utilization | 52% at the floorplan, under 65% routed | 52.15%, 63.63% | first full pass, `scripts/utilization.tcl` |
+| outline | 3:2 rectangle | die 1,938.72 x 1,292.76 um | first full pass |
+| static IR drop | at most 3% a rail | VDD 0.33%, VSS 0.21% | first full pass |
+| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | first full pass |
+| cells | about 33,000 | 33,522 after synthesis, ROW_LANES = 4 | first full pass |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 70% | first full pass |
+| coverage | 90% of lines and branches | 92.2%, 96.7% | first full pass |
 
 ## Layout of the repository
 
@@ -38,6 +56,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus V
 | `make ci` | the test command: the lock, design and bench checks with mutants, placement through global placement with its checks, the early sign-off run and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan insertion, placement and repair |
 | `make signoff` | every stage to GDS and the whole sign-off run with the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make checks` | the project's own checks on the routed database: four-state netlist run, scan shift through every chain, clock trees, hold-buffer share, utilization and the stepping B counts |
 | `python3 model/check_model.py` | self-test of the reference model |
 | `python3 model/make_cases.py` | writes the bench cases again |
 
