@@ -6,29 +6,30 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 ## Status
 
-The design is not signed off. The first full pass took the block to a routed, DRC- and LVS-clean GDS and ran the whole sign-off in both modes (SIGNOFF FAIL, 25 checks passed). It missed slow-corner setup by 0.119 ns, the slew limit on 24 pins and the clock skew limit, and its layout is older than the last two RTL commits. Each miss stands in `signoff/pending` with its figure, and `runs/first_full_pass.rst` gives the causes and fixes. The RTL is frozen at commit e3fd1b4 (`runs/README.rst`). The block is one flat level, so its flat timing is its sign-off timing. The stepping B ECO is not written yet.
+The design is not signed off. Two full passes took the block to a routed GDS that is clean in DRC, LVS, routing and antennas, and ran the whole sign-off in both modes. The second pass, from the frozen RTL of commit e3fd1b4, is the reference below. Its verdict was SIGNOFF FAIL: slow-corner setup misses by 0.154 ns in the row lanes, 60 pins break the slew limit, two pins break a capacitance limit, and the project's clock-tree check finds too much skew and insertion delay on `clk_core`. Each miss stands in `signoff/pending` with its figure, and `runs/second_full_pass.rst` gives the causes and the next fixes. The RTL is frozen at commit e3fd1b4 (`runs/README.rst`). The block is one flat level, so its flat timing is its sign-off timing. The stepping B ECO is not written yet.
 
-The locked limits give a planned size of 66,000 cells, twice the specification's estimate of 33,000, so the sign-off size check allows up to 99,000. The design is held to the specification's estimate instead, and the difference is left as it is locked.
+The locked limits give a planned size of 66,000 cells, twice the specification's estimate of 33,000, so the sign-off size check allows up to 99,000. The design is held to the specification's estimate, and the locked figure is left as it is.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clk_core period | 7.1428 ns (140 MHz) | setup -0.119 ns at slow, 11 endpoints (miss) | first full pass |
-| clk_out period | 8.0 ns (125 MHz) | met | first full pass |
-| hold, function | 40 ps uncertainty, slow and fast | +0.081 ns (fast), +0.194 ns (slow) | first full pass |
-| hold, scan shift | 40 ps uncertainty | +0.002 ns (fast) | first full pass |
+| clk_core period | 7.1428 ns (140 MHz) | setup -0.154 ns at slow, 37 endpoints (miss) | second full pass |
+| clk_out period | 8.0 ns (125 MHz) | met | second full pass |
+| hold, both modes | 40 ps uncertainty, slow and fast | +0.071 ns (worst, fast) | second full pass |
+| scan shift | 25 MHz | setup +4.938 ns, hold +0.071 ns; 8 chains shift correctly | second full pass, `make checks` |
 | frame slot | at most 640 cycles, two iterations | 585 cycles | bench run `workload` |
 | line rate | 257 beats in 640 cycles | kept up, 640 cycles a frame | bench run `linerate` |
-| insertion delay | at most 3.0 ns a clock | clk_core 2.968 ns, clk_out 0.914 ns (slow) | first full pass, `scripts/clock_tree.tcl` |
-| clock skew | at most 0.6 ns a clock | clk_core 0.756 ns (miss), clk_out 0.092 ns | first full pass, `scripts/clock_tree.tcl` |
-| maximum transition | 1.2 ns | 24 pins up to 1.577 ns (miss) | first full pass |
-| hold buffers | under 8% of cell area | 4.71% | first full pass, `scripts/hold_buffers.tcl` |
-| utilization | 52% at the floorplan, under 65% routed | 52.15%, 63.63% | first full pass, `scripts/utilization.tcl` |
-| outline | 3:2 rectangle | die 1,938.72 x 1,292.76 um | first full pass |
-| static IR drop | at most 3% a rail | VDD 0.33%, VSS 0.21% | first full pass |
-| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | first full pass |
-| cells | about 33,000 | 33,522 after synthesis, ROW_LANES = 4 | first full pass |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 70% | first full pass |
-| coverage | 90% of lines and branches | 92.2%, 96.7% | first full pass |
+| insertion delay | at most 3.0 ns a clock | clk_core 3.278 ns (miss), clk_out 0.901 ns (slow) | second full pass, `scripts/clock_tree.tcl` |
+| clock skew | at most 0.6 ns a clock | clk_core 1.048 ns (miss), clk_out 0.087 ns (slow) | second full pass, `scripts/clock_tree.tcl` |
+| maximum transition | 1.2 ns | 60 pins up to 1.96 ns (miss) | second full pass |
+| hold buffers | under 8% of cell area | 4.67% | second full pass, `scripts/hold_buffers.tcl` |
+| utilization | 52% at the floorplan, under 65% routed | 52.12%, 63.70% | second full pass, `scripts/utilization.tcl` |
+| outline | 3:2 rectangle | die 1,944.48 x 1,296.54 um | second full pass |
+| static IR drop | at most 3% a rail | 0.56% on the worse rail | second full pass |
+| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | second full pass |
+| cells | about 33,000 | 33,725 after synthesis, ROW_LANES = 4 | second full pass |
+| power at the workload | .. | 70.3 mW | second full pass |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 70% | second full pass |
+| coverage | 90% of lines and branches | 92.2%, 96.7% | second full pass |
 
 ## Layout of the repository
 
