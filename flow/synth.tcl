@@ -33,13 +33,15 @@ proc map_cells {liberty delay dont_use_args} {
 
 # count by module, from a run that keeps the hierarchy
 read_design $design $corner_libs(slow) --keep-hierarchy
-synth -top $design
+synth -top $design -nordff
 map_cells $synth_liberty $synth_delay_ps $dont_use_args
 tee -q -o $stat_report stat -liberty $synth_liberty
 
-# the netlist itself is synthesized flat
+# the netlist itself is synthesized flat. -nordff keeps each register where
+# the RTL puts it, since a register merged into a table's read port comes out
+# behind the table and takes the table back into the cycle before.
 read_design $design $corner_libs(slow)
-synth -top $design -flatten
+synth -top $design -flatten -nordff
 map_cells $synth_liberty $synth_delay_ps $dont_use_args
 setundef -zero
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

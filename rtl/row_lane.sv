@@ -34,8 +34,8 @@ module row_lane (
   logic [2:0]      rho;
   logic [4:0][7:0] column;
 
-  logic [4:0][7:0] locator;
-  logic [4:0][7:0] locator_cube;
+  logic [3:0][7:0] locator;
+  logic [3:0][7:0] locator_cube;
 
   // phase k is high in the k-th cycle after start
   always_ff @(posedge clk or negedge rst_n)
@@ -79,14 +79,10 @@ module row_lane (
       locator[3] <= unit_b_locator;
       locator_cube[3] <= unit_b_cube;
     end
-    if (phase[3]) begin
-      locator[4] <= unit_a_locator;
-      locator_cube[4] <= unit_a_cube;
-    end
   end
 
   // syndromes {s0, s1, s3} of every subset of erasures 0 to 3
-  function automatic logic [15:0][16:0] subset_syndromes(input logic [4:0][7:0] x, input logic [4:0][7:0] x_cube);
+  function automatic logic [15:0][16:0] subset_syndromes(input logic [3:0][7:0] x, input logic [3:0][7:0] x_cube);
     subset_syndromes[0] = '0;
     for (int set = 1; set < 16; set++) begin
       int low;
@@ -127,18 +123,31 @@ module row_lane (
 
   assign even_allowed = quadratic && !(parity && rho == 3'd0);
 
-  // no errors, subsets without erasure 4 in phase 3, with it in phase 4
+  // no errors, subsets without erasure 4 in phase 3, with it in phase 4.
+  // the target and the allowed half are registered a phase ahead, so that
+  // phase 4 does not select them in front of sixteen comparators.
   logic [16:0] zero_target;
+  logic [15:0] zero_allowed;
+  logic        zero_upper;
   logic [15:0] zero_match;
   logic [4:0]  zero_match_set;
 
-  assign zero_target = phase[4] ? received ^ {1'b1, locator[4], locator_cube[4]} : received;
+  always_ff @(posedge clk)
+    if (phase[2]) begin
+      zero_target <= received;
+      zero_allowed <= allowed[15:0];
+      zero_upper <= 1'b0;
+    end else if (phase[3]) begin
+      zero_target <= received ^ {1'b1, unit_a_locator, unit_a_cube};
+      zero_allowed <= allowed[31:16];
+      zero_upper <= 1'b1;
+    end
 
   always_comb begin
     zero_match_set = '0;
     for (int set = 0; set < 16; set++) begin
-      zero_match[set] = subset[set] == zero_target && allowed[phase[4] ? set + 16 : set];
-      if (zero_match[set]) zero_match_set |= {phase[4], 4'(set)};
+      zero_match[set] = subset[set] == zero_target && zero_allowed[set];
+      if (zero_match[set]) zero_match_set |= {zero_upper, 4'(set)};
     end
   end
 
@@ -187,7 +196,7 @@ module row_lane (
   logic [3:0] slot_hit;
   logic       quadratic_ok;
   logic [7:0] error_a;
-  logic [7:0] column_b;
+  logic [7:0] error_b;
 
   // the one-error slot that matched
   logic       odd_hit;
@@ -214,11 +223,12 @@ module row_lane (
       end
   end
 
-  // one column table, for the second of two errors in phase 4 and for the
-  // first error in phase 5
-  logic [7:0] table_column;
+  // column tables in phase 5, one for each error
+  logic [7:0] first_column;
+  logic [7:0] second_column;
 
-  assign table_column = gf8_column(phase[4] ? error_root ^ even_s1 : odd_hit ? odd_root : error_a);
+  assign first_column = gf8_column(odd_hit ? odd_root : error_a);
+  assign second_column = gf8_column(error_b);
 
   always_ff @(posedge clk) begin
     if (phase[2])
@@ -231,7 +241,7 @@ module row_lane (
 
     if (phase[4]) begin
       error_a <= error_root;
-      column_b <= table_column;
+      error_b <= error_root ^ even_s1;
     end
 
     if (phase[2]) begin
@@ -265,11 +275,11 @@ module row_lane (
           erasure_values <= zero_set;
         else if (odd_hit) begin
           error_count <= 2'd1;
-          error_columns <= {8'h00, table_column};
+          error_columns <= {8'h00, first_column};
           erasure_values <= {2'b00, odd_set};
         end else if (quadratic_ok) begin
           error_count <= 2'd2;
-          error_columns <= {column_b, table_column};
+          error_columns <= {second_column, first_column};
           erasure_values <= {4'b0000, parity};
         end else
           failed <= 1'b1;
