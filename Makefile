@@ -53,7 +53,7 @@ place: resize
 
 cts: place
 	@$(STAGE) $(STAMPS)/4_cts $(BUILD)/4_cts.odb $(LOGS)/4_cts.log \
-	  $(STAMPS)/3_3_place $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/delavan/clock.tcl flow/scripts/clock_tree.tcl -- \
+	  $(STAMPS)/3_3_place $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/delavan/clock.tcl flow/lib/clock_tree.tcl flow/scripts/clock_tree.tcl -- \
 	  $(OPENROAD) flow/scripts/clock_tree.tcl
 
 global-route: cts
@@ -68,8 +68,8 @@ route: global-route
 
 eco: route
 	@$(STAGE) $(STAMPS)/5_4_eco $(BUILD)/5_4_eco.odb $(LOGS)/5_4_eco.log \
-	  $(STAMPS)/5_2_route $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
-	  $(OPENROAD) flow/scripts/eco.tcl
+	  $(STAMPS)/5_2_route $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
+	  flow/scripts/eco.sh
 
 final: eco
 	@$(STAGE) $(STAMPS)/6_final $(BUILD)/6_final.odb $(LOGS)/6_final.log \
@@ -104,9 +104,10 @@ views: gds
 	@ls $(BUILD)/views
 
 # every stage to the layout, the whole sign-off run in both modes, then the project's own checks
+# (SIGNOFF_ARGS=--record writes runs/signoff.csv from the run)
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

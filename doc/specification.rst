@@ -218,6 +218,8 @@ Clocks, resets and test
 
 ``clk_core`` enters at the centre of the south edge and clocks every unit but the read side of the output FIFO, which runs on ``clk_out``. ``clk_out`` and ``rst_out_n`` enter at the east end of the south opening. Each unit has its own clock gate with ``scan_mode`` as its test enable. Both trees are held to 3.0 ns of insertion delay and 0.6 ns of skew, counted over every sink including the macros' clock pins. The macros' clock pins may lead the registers around them by at most 0.2 ns.
 
+The tree builder runs with the macros' clock pins set aside, since it otherwise balances them with long chains of delay buffers against its own estimate of the register tree. Each macro then takes its clock from a buffer of its own at the leaf level, fed by the nearest net into a leaf buffer that has a spare load, so the macro clock arrives with the registers beside it. Two corrections follow. A branch buffer whose leaves lie in groups more than 200 um apart, as happens where the macros bend the tree, gets a copy for each further group, placed at that group's centre. Sinks that hang directly on a branch buffer get a leaf buffer of their own.
+
 Each reset is asserted asynchronously and released through ``reset_sync`` in its own domain. ``scan_mode`` makes the reset synchronizers transparent, so the reset pins control the flip-flops directly during test. The resets' effect at the ports is stated in the interface document.
 
 Scan uses 8 chains, 7 in ``clk_core`` and one in ``clk_out``, stitched by location after global placement. No chain ends on the first stage of a synchronizer. ``scan_mode`` holds the clock gates open. Memory test access is described in the interface document. It reaches the macros through each wrapper's request multiplexer ahead of the launch registers, so the macros' own test pins are tied inactive.

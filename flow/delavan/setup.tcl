@@ -13,6 +13,9 @@ set flag_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_masters [list $bank_master $flag_master]
 set macro_lefs [lmap master $macro_masters {file join $sram_dir lef $master.lef}]
 set corners {slow fast}
+# sign-off reads the extracted wires with 12% more capacitance at the slow corner and 12% less at the fast one
+set corner_cap_scale(slow) 1.12
+set corner_cap_scale(fast) 0.88
 set corner_libs(slow) [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   [lmap master $macro_masters {file join $sram_dir lib ${master}_slow_1p08V_125C.lib}]]
 set corner_libs(fast) [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -50,6 +53,9 @@ set track_pitch_y 0.42
 set signal_layers Metal1-Metal5
 set clock_layers Metal2-Metal5
 set layer_adjustment 0.3
+# headroom for detours and for the slow corner's 12% more wire capacitance
+set route_slew_margin 20
+set route_cap_margin 20
 
 # power grid
 set rail_width 0.44
@@ -82,3 +88,4 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set macro_clock_buffer sg13g2_buf_8

@@ -59,3 +59,30 @@ proc write_stage {name} {
   write_db $build_dir/$name.odb
 }
 
+
+# one copy of an extracted SPEF a corner, its capacitance unit scaled to the corner
+proc write_corner_spefs {spef} {
+  global corners corner_cap_scale
+  set files {}
+  foreach corner $corners {
+    set file [file rootname $spef]_$corner.spef
+    set in [open $spef r]
+    set out [open $file w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $corner_cap_scale($corner)}] $unit"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    dict set files $corner $file
+  }
+  return $files
+}
+
+proc read_corner_spefs {files} {
+  dict for {corner file} $files {
+    read_spef -corner $corner $file
+  }
+}

@@ -1,6 +1,7 @@
 source flow/delavan/setup.tcl
 source flow/lib/kit.tcl
 source flow/delavan/route.tcl
+source flow/lib/clock_tree.tcl
 set_thread_count $::env(THREADS)
 
 open_stage $build_dir/3_3_place.odb

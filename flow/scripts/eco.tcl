@@ -3,23 +3,29 @@ source flow/lib/kit.tcl
 source flow/delavan/route.tcl
 set_thread_count $::env(THREADS)
 
-# extracted wires load long nets well past the global-route estimate, so slews and setup are repaired against them
-# extraction drops the router's patches, which the router then cannot read back (DRT-1010), so it runs in a session of its own
-set ::env(EXTRACT_ODB) $build_dir/5_2_route.odb
-set ::env(EXTRACT_SPEF) $build_dir/5_4_eco_start.spef
-exec openroad -no_init -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
-
-open_stage $build_dir/5_2_route.odb
+# one round on the routed database, against its extraction scaled to each corner
+set round_input $::env(ECO_INPUT)
+set round_output $::env(ECO_OUTPUT)
+open_stage $round_input
 set ::clock_tree_built 1
 read_constraints flow/delavan/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_4_eco_start.spef
+read_corner_spefs [write_corner_spefs $::env(ECO_SPEF)]
+
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+# the fanout count crashes in this version, so the violators are counted in the report
+tee -variable fanout_report {report_check_types -max_fanout -violators}
+set fanout_violations [regexp -all {\(VIOLATED\)} $fanout_report]
+puts [format "round on %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout violations" \
+  [file tail $round_input] $setup_slack $hold_slack $slew_violations $cap_violations $fanout_violations]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $cap_violations == 0 && $fanout_violations == 0} {
+  puts "round clean"
+  exit 0
 }
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
 
 # cells and their nets before the repair
 set block [ord::get_db_block]
@@ -32,9 +38,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
-# margins for the slow corner's larger RC in sign-off extraction
-set eco_slew_margin 15
-set eco_cap_margin 15
+# margins for the wires that the repair itself adds
+set eco_slew_margin 20
+set eco_cap_margin 20
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 remove_fillers
@@ -89,4 +95,4 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_antennas -report_file $report_dir/antenna.rpt
-write_stage 5_4_eco
+write_db $round_output

@@ -20,9 +20,7 @@ write_verilog $build_dir/6_final.v
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
+read_corner_spefs [write_corner_spefs $build_dir/6_final.spef]
 
 set timing_report $report_dir/final_timing.txt
 tee -file $timing_report {report_worst_slack -max -digits 3}

@@ -63,7 +63,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 # routed wire lengths break slews and hold that the placement estimate passed
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -match_cell_footprint
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -match_cell_footprint
 repair_timing -hold -hold_margin $tree_hold_margin -match_cell_footprint
 detailed_placement

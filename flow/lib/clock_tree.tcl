@@ -1,0 +1,123 @@
+# a buffer into leaf buffers or sinks that lie in groups far apart gets one
+# copy a group, each at its group's centre and fed by the buffer's own input
+proc split_far_groups {link_distance max_fanout} {
+  set block [ord::get_db_block]
+  set link [expr {$link_distance * [$block getDbUnitsPerMicron]}]
+  set copies 0
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_\d+_} [$inst getName]]} { lappend buffers $inst }
+  }
+  foreach buffer $buffers {
+    set input ""
+    set output ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm } elseif {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$input eq "" || $output eq "" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+
+    # the trunk's branches lie apart by design, so only the level above the leaves is looked at
+    set loads {}
+    set bottom 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(clkbuf_\d+_|delaybuf_)} [$inst getName]] || [string match *lgcp* [[$inst getMaster] getName]]} {
+        set bottom 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {!$bottom || [llength $loads] < 2} continue
+
+    # groups by single linkage
+    set groups {}
+    foreach load $loads {
+      set joined [list $load]
+      set apart {}
+      foreach group $groups {
+        set near 0
+        foreach other $group {
+          if {abs([lindex $other 1] - [lindex $load 1]) + abs([lindex $other 2] - [lindex $load 2]) <= $link} {
+            set near 1
+            break
+          }
+        }
+        if {$near} { lappend joined {*}$group } else { lappend apart $group }
+      }
+      set groups [concat $apart [list $joined]]
+    }
+    if {[llength $groups] < 2} continue
+
+    set parent [$input getNet]
+    set parent_loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} { incr parent_loads }
+    }
+    if {$parent_loads + [llength $groups] - 1 > $max_fanout} {
+      puts "[$buffer getName]: [llength $groups] groups apart, no spare load on its input net"
+      continue
+    }
+
+    # the largest group keeps the buffer
+    set groups [lsort -decreasing -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $groups]
+    set index 0
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      if {$index == 0} {
+        $buffer setLocation $x $y
+      } else {
+        set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_copy$index]
+        set net [odb::dbNet_create $block [[$output getNet] getName]_copy$index]
+        $net setSigType CLOCK
+        foreach iterm [$copy getITerms] {
+          if {[$iterm isInputSignal]} { $iterm connect $parent } elseif {[$iterm isOutputSignal]} { $iterm connect $net }
+        }
+        foreach load $group {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      incr index
+    }
+    puts "[$buffer getName]: [llength $groups] groups apart"
+  }
+  return $copies
+}
+
+# sinks on a branch buffer get a leaf buffer of their own, so that every sink
+# is as deep as its neighbours
+proc buffer_branch_sinks {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_\d+_} [$inst getName]]} { lappend branches $inst }
+  }
+  foreach branch $branches {
+    foreach iterm [$branch getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set sinks {}
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[regexp {^(clkbuf_|delaybuf_)} [$inst getName]] || [string match *lgcp* [[$inst getMaster] getName]]} continue
+        lappend sinks $load
+      }
+      if {![llength $sinks]} continue
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 1}]] / double([llength $sinks]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 2}]] / double([llength $sinks]) / $dbu}]
+      incr added
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -load_pins [lmap sink $sinks { get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName] }] \
+        -location [list $x $y] -buffer_name clkbuf_leaf_branch_$added -net_name clknet_leaf_branch_$added
+    }
+  }
+  return $added
+}

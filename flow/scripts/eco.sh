@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# rounds of repair on the routed database, each against a fresh extraction,
+# since a repaired net's new wires are only seen once they are extracted
+set -euo pipefail
+
+build=build/delavan
+rounds=4
+input=$build/5_2_route.odb
+rm -f $build/5_4_eco_round*.odb $build/5_4_eco_round*.spef
+for round in $(seq 1 $rounds); do
+  echo "== eco round $round"
+  EXTRACT_ODB=$input EXTRACT_SPEF=$build/5_4_eco_round$round.spef \
+    openroad -no_init -exit flow/scripts/extract.tcl
+  ECO_INPUT=$input ECO_SPEF=$build/5_4_eco_round$round.spef ECO_OUTPUT=$build/5_4_eco_round$round.odb \
+    openroad -no_init -exit flow/scripts/eco.tcl
+  if [ ! -f $build/5_4_eco_round$round.odb ]; then
+    break
+  fi
+  input=$build/5_4_eco_round$round.odb
+done
+cp $input $build/5_4_eco.odb
