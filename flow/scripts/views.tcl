@@ -9,6 +9,7 @@ set view $::env(VIEW)
 # one corner a session, so that each timing view keeps its own delays
 set corner_libs(typ) [concat $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   [lmap master $macro_masters {file join $sram_dir lib ${master}_typ_1p20V_25C.lib}]]
+set corner_cap_scale(typ) 1.0
 if {$view in {slow typ fast}} {
   set corners [list $view]
 }
@@ -26,7 +27,10 @@ source $platform_dir/setRC.tcl
 if {$view in {slow typ fast}} {
   define_process_corner -ext_model_index 0 rcx
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $view_dir/${design}_$view.spef
+  write_spef $view_dir/${design}_extracted.spef
+  set spef [dict get [write_corner_spefs $view_dir/${design}_extracted.spef] $view]
+  file rename -force $spef $view_dir/${design}_$view.spef
+  file delete $view_dir/${design}_extracted.spef
   read_spef $view_dir/${design}_$view.spef
   write_timing_model -library_name ${design}_$view $view_dir/${design}_$view.lib
 } else {
