@@ -30,6 +30,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+[[retimed]]
+registers = ["input_unit.lane.locator", "input_unit.lane.locator_cube", "input_unit.lane.odd_candidate", "input_unit.lane.first_remainder"]
+reason = "the arrival decoder's row lane has its erasure inputs tied to zero, so synthesis replaces its erasure locators with constants and merges the slot candidate and remainder registers that then always hold equal values"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_out_n"]
