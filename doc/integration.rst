@@ -19,10 +19,12 @@ parasitics          ``delavan_slow.spef``, ``delavan_fast.spef``
 constraints         ``delavan_func.sdc``, ``delavan_shift.sdc``
 ==================  ====================================================
 
+Stepping B has the same pins, outline, abstract and clock tree as stepping A. ``make gds-b`` writes its database, netlist, SPEF and GDS into ``build/delavan_b``, and its timing is read with ``eco/stepping_b/func.sdc`` and ``eco/stepping_b/shift.sdc``, which raise the hold uncertainty to 60 ps and lower the maximum transition to 0.8 ns.
+
 Outline and pins
 ----------------
 
-The die is a 3:2 rectangle, 1,944.48 by 1,296.54 um in the second full pass. Its size follows the synthesized cell area at 52% utilization. The input stream pins are at mid-height of the west edge and the output stream pins on the east edge, below the erasure-flag macros. Clocks, resets, scan and memory test pins are on the south edge, inside the opening between the two bank pairs, with ``clk_core`` at the centre of the opening and ``clk_out`` and ``rst_out_n`` at its east end. Signal pins are on Metal2 and Metal3. Signals inside the block use Metal1 to Metal5, so the chip may route over the block on TopMetal1 only between the block's straps, and on TopMetal2 freely.
+The die is a 3:2 rectangle, 1,967.04 by 1,311.66 um in the third full pass. Its size follows the synthesized cell area at 52% utilization. The input stream pins are at mid-height of the west edge and the output stream pins on the east edge, below the erasure-flag macros. Clocks, resets, scan and memory test pins are on the south edge, inside the opening between the two bank pairs, with ``clk_core`` at the centre of the opening and ``clk_out`` and ``rst_out_n`` at its east end. Signal pins are on Metal2 and Metal3. Signals inside the block use Metal1 to Metal5, so the chip may route over the block on TopMetal1 only between the block's straps, and on TopMetal2 freely.
 
 Clocks and timing
 -----------------

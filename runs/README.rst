@@ -46,10 +46,22 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 0 (router and KLayout deck)
      - 879,383 routed
      - ``second_full_pass.rst``
+   * - third full pass
+     - a48a3c3 (RTL), 471528f (flow)
+     - GDS and the whole sign-off run with ``--record``, both modes
+     - +0.172
+     - 0
+     - +0.052 (func and shift, fast)
+     - 0
+     - 0 (router and KLayout deck)
+     - 903,602 routed
+     - ``third_full_pass.rst``
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit e3fd1b4. It holds the changes that the first full pass called for: the two-stage bit count in the column decoder (752b2c2), the test-access grant that waits for a header in flight (0e24b41, found by the bench) and the registered one-error locators of the row lane (e3fd1b4, from the sign-off setup miss). Later RTL changes need a reason from a report, a review or a failing test, recorded with the change.
 
-``signoff.csv`` is written by ``signoff run signoff/delavan.toml --record`` and holds the main figures of the second full pass, which the sign-off check ``record`` compares with later runs.
+One change followed the freeze. Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
+
+``signoff.csv`` is written by ``signoff run signoff/delavan.toml --record`` and holds the main figures of the third full pass, which the sign-off check ``record`` compares with later runs.
