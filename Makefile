@@ -103,12 +103,14 @@ views: gds
 	done
 	@ls $(BUILD)/views
 
-# every stage to the layout, the whole sign-off run in both modes, then the project's own checks
-# (SIGNOFF_ARGS=--record writes runs/signoff.csv from the run)
-signoff: gds
+# both steppings to the layout, the whole sign-off run of each in both modes, then the project's own checks
+# (SIGNOFF_ARGS=--record writes runs/signoff.csv from stepping A's run)
+signoff: gds gds-b
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_b.toml --out build/signoff/$(DESIGN)_b -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-b || status=1; \
 	exit $$status
 
 ci-place: global-place
@@ -180,5 +182,6 @@ ci-xprop: synth
 	@$(MAKE) --no-print-directory check-xprop CHECK_XPROP_NETLIST=$(BUILD)/1_synth.v
 
 include scripts/checks.mk
+include eco/stepping_b/stepping_b.mk
 
 ci-floorplan-negative: check-floorplan-negative

@@ -284,3 +284,10 @@ every port in scan shift                               40% of the 40 ns period
 =====================================================  ================================================================================
 
 Port delays count from the mean clock arrival at the registers. Every input is driven by sg13g2_buf_4 and every output drives 10 fF. The maximum transition is 1.2 ns, and the fanout limit is the Liberty's 8.
+
+Stepping B
+----------
+
+Stepping B is made from stepping A's routed database by an ECO, for an outdoor unit with a longer service life. It keeps stepping A's RTL, macros, pins, outline and clock tree. Hold is timed with 60 ps of uncertainty and the maximum transition is 0.8 ns, which ``eco/stepping_b/func.sdc`` and ``eco/stepping_b/shift.sdc`` set over stepping A's constraints. The ECO may add, resize or move at most 3% of stepping A's instances, fill cells not counted, and setup must stay met in both modes at every corner.
+
+The ECO runs in rounds, each against a new extraction of the routed database, scaled to each corner as sign-off reads it. A round holds every cell and net of both clock trees, repairs transition and capacitance with a 20% margin, repairs setup where the slack is under 30 ps, and then repairs hold with a 20 ps margin. The functional mode is repaired first, and the shift mode in a round of its own once the functional mode is clean. Cells that the round did not change are locked while the new and resized cells are legalized, and only the nets of changed cells are routed again. A round stops with an error if the cells touched since stepping A pass 3% of its instances.
