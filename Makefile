@@ -104,11 +104,11 @@ views: gds
 	@ls $(BUILD)/views
 
 # both steppings to the layout, the whole sign-off run of each in both modes, then the project's own checks
-# (SIGNOFF_ARGS=--record writes runs/signoff.csv from stepping A's run)
+# (SIGNOFF_ARGS=--record writes both steppings' figures to runs/signoff.csv)
 signoff: gds gds-b
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(DESIGN)_b.toml --out build/signoff/$(DESIGN)_b -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN)_b.toml --out build/signoff/$(DESIGN)_b -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b || status=1; \
 	exit $$status

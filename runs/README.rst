@@ -56,6 +56,16 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 0 (router and KLayout deck)
      - 903,602 routed
      - ``third_full_pass.rst``
+   * - stepping B
+     - c853fda (ECO) on the third full pass
+     - ECO on the routed database, GDS and the whole sign-off run with ``--record``, both modes
+     - +0.126
+     - 0
+     - +0.012 (60 ps uncertainty, fast)
+     - 0
+     - 0 (router and KLayout deck)
+     - 911,324 routed
+     - ``stepping_b.rst``
 
 RTL freeze
 ----------
@@ -64,4 +74,4 @@ The RTL is frozen at commit e3fd1b4. It holds the changes that the first full pa
 
 One change followed the freeze. Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
 
-``signoff.csv`` is written by ``signoff run signoff/delavan.toml --record`` and holds the main figures of the third full pass, which the sign-off check ``record`` compares with later runs.
+``signoff.csv`` is written by ``signoff run signoff/delavan.toml --record`` and holds the main figures of the third full pass (``delavan``) and of stepping B (``delavan_b``), which the sign-off check ``record`` compares with later runs.

@@ -42,4 +42,4 @@ signoff-b: gds-b
 .PHONY: checks-b
 checks-b:
 	@$(MAKE) --no-print-directory -k check-xprop check-scan-shift check-clock-tree check-hold-buffers check-utilization \
-	  CHECKS_DESIGN_BUILD=$(B_BUILD) CHECKS_BUILD=build/checks_b
+	  CHECKS_DESIGN_BUILD=$(B_BUILD) CHECKS_BUILD=build/checks_b CHECK_FLOORPLAN_ODB=$(A_BUILD)/2_1_floorplan.odb

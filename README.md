@@ -6,30 +6,36 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 ## Status
 
-The design is not signed off. Two full passes took the block to a routed GDS that is clean in DRC, LVS, routing and antennas, and ran the whole sign-off in both modes. The second pass, from the frozen RTL of commit e3fd1b4, is the reference below. Its verdict was SIGNOFF FAIL: slow-corner setup misses by 0.154 ns in the row lanes, 60 pins break the slew limit, two pins break a capacitance limit, and the project's clock-tree check finds too much skew and insertion delay on `clk_core`. Each miss stands in `signoff/pending` with its figure, and `runs/second_full_pass.rst` gives the causes and the next fixes. The RTL is frozen at commit e3fd1b4 (`runs/README.rst`). The block is one flat level, so its flat timing is its sign-off timing. The stepping B ECO is not written yet.
+Both steppings are signed off: the whole sign-off run of each routed database ends in SIGNOFF PASS. Stepping B is built from stepping A by an ECO. The third full pass, from the RTL of commit a48a3c3 and the flow of commit 471528f, is the reference below. Its layouts were built with `make gds THREADS=8` and `make gds-b THREADS=8`, which are the stages that `make signoff THREADS=8` runs before the two sign-off runs and the project's own checks. `runs/third_full_pass.rst` records it. The block is one flat level, so its flat timing is its sign-off timing.
 
-The locked limits give a planned size of 66,000 cells, twice the specification's estimate of 33,000, so the sign-off size check allows up to 99,000. The design is held to the specification's estimate, and the locked figure is left as it is.
+Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 926 of stepping A's 56,066 instances (1.65%, against 3%), and `runs/stepping_b.rst` gives its figures before and after. Its sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline.
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| clk_core period | 7.1428 ns (140 MHz) | setup -0.154 ns at slow, 37 endpoints (miss) | second full pass |
-| clk_out period | 8.0 ns (125 MHz) | met | second full pass |
-| hold, both modes | 40 ps uncertainty, slow and fast | +0.071 ns (worst, fast) | second full pass |
-| scan shift | 25 MHz | setup +4.938 ns, hold +0.071 ns; 8 chains shift correctly | second full pass, `make checks` |
-| frame slot | at most 640 cycles, two iterations | 585 cycles | bench run `workload` |
-| line rate | 257 beats in 640 cycles | kept up, 640 cycles a frame | bench run `linerate` |
-| insertion delay | at most 3.0 ns a clock | clk_core 3.278 ns (miss), clk_out 0.901 ns (slow) | second full pass, `scripts/clock_tree.tcl` |
-| clock skew | at most 0.6 ns a clock | clk_core 1.048 ns (miss), clk_out 0.087 ns (slow) | second full pass, `scripts/clock_tree.tcl` |
-| maximum transition | 1.2 ns | 60 pins up to 1.96 ns (miss) | second full pass |
-| hold buffers | under 8% of cell area | 4.67% | second full pass, `scripts/hold_buffers.tcl` |
-| utilization | 52% at the floorplan, under 65% routed | 52.12%, 63.70% | second full pass, `scripts/utilization.tcl` |
-| outline | 3:2 rectangle | die 1,944.48 x 1,296.54 um | second full pass |
-| static IR drop | at most 3% a rail | 0.56% on the worse rail | second full pass |
-| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | second full pass |
-| cells | about 33,000 | 33,725 after synthesis, ROW_LANES = 4 | second full pass |
-| power at the workload | .. | 70.3 mW | second full pass |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 70% | second full pass |
-| coverage | 90% of lines and branches | 92.2%, 96.7% | second full pass |
+The RTL was frozen at commit e3fd1b4. One later change, commit a48a3c3, came from the second pass's setup report and is recorded in `runs/README.rst`.
+
+The design has 36,573 cells after synthesis, 11% over the specification's estimate of about 33,000, with ROW_LANES = 4. Nothing was added or removed to move that figure. The locked limits give a planned size of 66,000 cells, twice the estimate, so the sign-off size check allows up to 99,000 and is looser than the specification. The locked figure is left as it is.
+
+| target | specification | stepping A | stepping B | run |
+| --- | --- | --- | --- | --- |
+| clk_core period | 7.1428 ns (140 MHz) | setup +0.172 ns at slow | +0.126 ns at slow | third full pass, stepping B |
+| clk_out period | 8.0 ns (125 MHz) | met | met | third full pass, stepping B |
+| hold, both modes | 40 ps uncertainty (A), 60 ps (B), slow and fast | +0.052 ns (fast) | +0.012 ns (fast) | third full pass, stepping B |
+| scan shift | 25 MHz | setup +4.917 ns; 8 chains shift correctly | +4.993 ns; 8 chains shift | third full pass, stepping B, `make checks` |
+| maximum transition | 1.2 ns (A), 0.8 ns (B) | worst 1.138 ns | worst 0.718 ns | third full pass, stepping B |
+| frame slot | at most 640 cycles, two iterations | 585 cycles | same RTL | bench run `workload` |
+| line rate | 257 beats in 640 cycles | kept up, 640 cycles a frame | same RTL | bench run `linerate` |
+| insertion delay | at most 3.0 ns a clock | clk_core 2.661 ns, clk_out 1.150 ns (slow) | 2.643 ns, 1.134 ns | `scripts/clock_tree.tcl` |
+| clock skew | at most 0.6 ns a clock | clk_core 0.492 ns, clk_out 0.197 ns (slow) | 0.474 ns, 0.191 ns | `scripts/clock_tree.tcl` |
+| macro clock lead | at most 0.2 ns | 0.034 ns | 0.053 ns | `scripts/clock_tree.tcl` |
+| hold buffers | under 8% of cell area | 3.33% | 3.30% | `scripts/hold_buffers.tcl` |
+| utilization | 52% at the floorplan, under 65% routed | 51.95%, 63.19% | 63.51% routed | `scripts/utilization.tcl` |
+| ECO size | at most 3% of instances | .. | 926 of 56,066 (1.65%) | stepping B |
+| outline | 3:2 rectangle | die 1,967.04 x 1,311.66 um | frozen | third full pass |
+| static IR drop | at most 3% a rail | 0.354% VDD, 0.494% VSS | 0.353%, 0.493% | sign-off `ir` |
+| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | clean | sign-off |
+| cells | about 33,000 | 36,573 after synthesis (11% over) | same netlist and buffers | sign-off `size` |
+| power at the workload | .. | 72.09 mW | 72.15 mW | sign-off `power` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 70% | same RTL | sign-off `mutants` |
+| coverage | 90% of lines and branches | 92.3%, 96.7% | same RTL | sign-off `coverage` |
 
 ## Layout of the repository
 
@@ -41,6 +47,7 @@ The locked limits give a planned size of 66,000 cells, twice the specification's
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement, scan, clock tree, routing and ECO |
 | `flow/delavan/` | the block's settings, floorplan, grid and constraints by mode (`func.sdc`, `shift.sdc`) |
+| `eco/stepping_b/` | the stepping B ECO, its constraints by mode and its make targets |
 | `scripts/` | the project's own checks of what the sign-off command does not measure |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
@@ -56,7 +63,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus V
 | --- | --- |
 | `make ci` | the test command: the lock, design and bench checks with mutants, placement through global placement with its checks, the early sign-off run and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan insertion, placement and repair |
-| `make signoff` | every stage to GDS and the whole sign-off run with the project's own checks |
+| `make signoff` | every stage of both steppings to GDS, the whole sign-off run of each and the project's own checks |
+| `make gds-b` | stepping B: the ECO on stepping A's routed database, its figures before and after, and its GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make checks` | the project's own checks on the routed database: four-state netlist run, scan shift through every chain, clock trees, hold-buffer share, utilization and the stepping B counts |
 | `python3 model/check_model.py` | self-test of the reference model |
