@@ -57,14 +57,14 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 903,602 routed
      - ``third_full_pass.rst``
    * - stepping B
-     - c853fda (ECO) on the third full pass
+     - the ECO of this commit on the third full pass
      - ECO on the routed database, GDS and the whole sign-off run with ``--record``, both modes
      - +0.126
      - 0
-     - +0.012 (60 ps uncertainty, fast)
+     - +0.056 (60 ps uncertainty, fast)
      - 0
      - 0 (router and KLayout deck)
-     - 911,324 routed
+     - 911,340 routed
      - ``stepping_b.rst``
 
 RTL freeze

@@ -16,16 +16,16 @@ delavan,timed_endpoints,27597
 delavan,wire_length_um,3.59098e+06
 delavan_b,bench_frame_cycles,585
 delavan_b,bench_linerate_frame_cycles,640
-delavan_b,cell_area_um2,911324
+delavan_b,cell_area_um2,911340
 delavan_b,core_area_um2,2.46279e+06
 delavan_b,die_area_um2,2.58009e+06
 delavan_b,excepted_endpoints,192
 delavan_b,exceptions,15
-delavan_b,hold_slack_ns,0.012372
+delavan_b,hold_slack_ns,0.05586
 delavan_b,max_delays_ns,7
 delavan_b,period_ns,7.1428
-delavan_b,power_mw,72.1455
+delavan_b,power_mw,72.1465
 delavan_b,setup_slack_ns,0.125675
 delavan_b,synth_cells,36573
 delavan_b,timed_endpoints,27597
-delavan_b,wire_length_um,3.59503e+06
+delavan_b,wire_length_um,3.59501e+06

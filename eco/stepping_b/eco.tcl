@@ -6,11 +6,16 @@ set mode $::env(ECO_MODE)
 set round_input $::env(ECO_INPUT)
 set round_output $::env(ECO_OUTPUT)
 open_stage $round_input
+
+# the extraction goes in ahead of the constraints, whose port budgets count from the wired clock
+# arrivals, and again after their loads, as sign-off reads them
+set spefs [write_corner_spefs $::env(ECO_SPEF)]
+read_corner_spefs $spefs
 set ::clock_tree_built 1
 read_constraints $mode_sdc($mode)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_corner_spefs [write_corner_spefs $::env(ECO_SPEF)]
+read_corner_spefs $spefs
 
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
@@ -72,7 +77,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-read_corner_spefs [write_corner_spefs $::env(ECO_SPEF)]
+read_corner_spefs $spefs
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # a net that detours round a macro looks short to the estimate, so repair_design leaves it over the limit.

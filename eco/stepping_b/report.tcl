@@ -5,13 +5,18 @@ set_thread_count $::env(THREADS)
 set label $::env(REPORT_LABEL)
 set mode $::env(REPORT_MODE)
 open_stage $::env(REPORT_ODB)
-set ::clock_tree_built 1
-read_constraints $mode_sdc($mode)
-source $platform_dir/setRC.tcl
+
 # the scaled copies are written here, beside none of stepping a's files
 set spef $build_dir/${label}_$mode.spef
 file copy -force $::env(REPORT_SPEF) $spef
-read_corner_spefs [write_corner_spefs $spef]
+set spefs [write_corner_spefs $spef]
+
+# the extraction goes in ahead of the constraints and again after their loads, as sign-off reads them
+read_corner_spefs $spefs
+set ::clock_tree_built 1
+read_constraints $mode_sdc($mode)
+source $platform_dir/setRC.tcl
+read_corner_spefs $spefs
 puts "$label, mode $mode: $::env(REPORT_ODB) with $::env(REPORT_SPEF) scaled to each corner"
 
 # worst slack and failing endpoints of a check at a corner

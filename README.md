@@ -8,7 +8,7 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 Both steppings are signed off: the whole sign-off run of each routed database ends in SIGNOFF PASS. Stepping B is built from stepping A by an ECO. The third full pass, from the RTL of commit a48a3c3 and the flow of commit 471528f, is the reference below. Its layouts were built with `make gds THREADS=8` and `make gds-b THREADS=8`, which are the stages that `make signoff THREADS=8` runs before the two sign-off runs and the project's own checks. `runs/third_full_pass.rst` records it. The block is one flat level, so its flat timing is its sign-off timing.
 
-Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 926 of stepping A's 56,066 instances (1.65%, against 3%), and `runs/stepping_b.rst` gives its figures before and after. Its sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline.
+Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 927 of stepping A's 56,066 instances (1.65%, against 3%), and `runs/stepping_b.rst` gives its figures before and after. Its sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline.
 
 The RTL was frozen at commit e3fd1b4. One later change, commit a48a3c3, came from the second pass's setup report and is recorded in `runs/README.rst`.
 
@@ -18,17 +18,17 @@ The design has 36,573 cells after synthesis, 11% over the specification's estima
 | --- | --- | --- | --- | --- |
 | clk_core period | 7.1428 ns (140 MHz) | setup +0.172 ns at slow | +0.126 ns at slow | third full pass, stepping B |
 | clk_out period | 8.0 ns (125 MHz) | met | met | third full pass, stepping B |
-| hold, both modes | 40 ps uncertainty (A), 60 ps (B), slow and fast | +0.052 ns (fast) | +0.012 ns (fast) | third full pass, stepping B |
+| hold, both modes | 40 ps uncertainty (A), 60 ps (B), slow and fast | +0.052 ns (fast) | +0.056 ns (fast) | third full pass, stepping B |
 | scan shift | 25 MHz | setup +4.917 ns; 8 chains shift correctly | +4.993 ns; 8 chains shift | third full pass, stepping B, `make checks` |
 | maximum transition | 1.2 ns (A), 0.8 ns (B) | worst 1.138 ns | worst 0.718 ns | third full pass, stepping B |
 | frame slot | at most 640 cycles, two iterations | 585 cycles | same RTL | bench run `workload` |
 | line rate | 257 beats in 640 cycles | kept up, 640 cycles a frame | same RTL | bench run `linerate` |
-| insertion delay | at most 3.0 ns a clock | clk_core 2.661 ns, clk_out 1.150 ns (slow) | 2.643 ns, 1.134 ns | `scripts/clock_tree.tcl` |
+| insertion delay | at most 3.0 ns a clock | clk_core 2.661 ns, clk_out 1.150 ns (slow) | 2.643 ns, 1.135 ns | `scripts/clock_tree.tcl` |
 | clock skew | at most 0.6 ns a clock | clk_core 0.492 ns, clk_out 0.197 ns (slow) | 0.474 ns, 0.191 ns | `scripts/clock_tree.tcl` |
 | macro clock lead | at most 0.2 ns | 0.034 ns | 0.053 ns | `scripts/clock_tree.tcl` |
-| hold buffers | under 8% of cell area | 3.33% | 3.30% | `scripts/hold_buffers.tcl` |
+| hold buffers | under 8% of cell area | 3.33% | 3.31% | `scripts/hold_buffers.tcl` |
 | utilization | 52% at the floorplan, under 65% routed | 51.95%, 63.19% | 63.51% routed | `scripts/utilization.tcl` |
-| ECO size | at most 3% of instances | .. | 926 of 56,066 (1.65%) | stepping B |
+| ECO size | at most 3% of instances | .. | 927 of 56,066 (1.65%) | stepping B |
 | outline | 3:2 rectangle | die 1,967.04 x 1,311.66 um | frozen | third full pass |
 | static IR drop | at most 3% a rail | 0.354% VDD, 0.494% VSS | 0.353%, 0.493% | sign-off `ir` |
 | DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | clean | sign-off |
