@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000
+# planned size; the size check allows 1.5 times it, 66,000 cells, twice the estimate of about 33,000
+cells = 44000
 
 [limits]
 ir_drop_pct = 3
@@ -69,3 +70,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 640
+
+# outline at RTL freeze: the 3:2 die that 52% utilization gives, 1,967.04 um by 1,311.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 2581000
