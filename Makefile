@@ -13,7 +13,7 @@ SETUP := flow/delavan/setup.tcl flow/lib/kit.tcl
 ROUTE := flow/delavan/route.tcl
 OPENROAD := openroad -no_init -exit
 
-.PHONY: views ci ci-model ci-function ci-early ci-xprop synth floorplan global-place resize place cts global-route route eco final gds signoff \
+.PHONY: views views-b power-sources ci ci-model ci-function ci-early ci-xprop synth floorplan global-place resize place cts global-route route eco final gds signoff \
 	ci-place check-constraints \
 	check-floorplan check-floorplan-negative early clean
 
@@ -95,13 +95,22 @@ gds: final
 	  -rd layer_properties=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyp -rd image=$(BUILD)/reports/routed.png
 
 # hand-off views: each timing view and its parasitics in a session with only its own corner
+# $(1) stepping, $(2) log folder, $(3) view folder
 VIEWS := slow typ fast shift layout
-views: gds
+define write_views
 	@for view in $(VIEWS); do \
-	  VIEW=$$view $(OPENROAD) flow/scripts/views.tcl > $(LOGS)/views_$$view.log 2>&1 \
-	    || { tail -n 20 $(LOGS)/views_$$view.log; echo "view $$view failed, see $(LOGS)/views_$$view.log"; exit 1; }; \
+	  STEPPING=$(1) VIEW=$$view $(OPENROAD) flow/scripts/views.tcl > $(2)/views_$$view.log 2>&1 \
+	    || { tail -n 20 $(2)/views_$$view.log; echo "view $$view failed, see $(2)/views_$$view.log"; exit 1; }; \
 	done
-	@ls $(BUILD)/views
+	@ls -l $(3)
+endef
+
+views: gds
+	$(call write_views,a,$(LOGS),$(BUILD)/views)
+
+# sign-off feed points from the chip's straps, written into both configurations
+power-sources: floorplan
+	python3 scripts/power_sources.py signoff/$(DESIGN).toml signoff/$(DESIGN)_b.toml
 
 # both steppings to the layout, the whole sign-off run of each in both modes, then the project's own checks
 # (SIGNOFF_ARGS=--record writes both steppings' figures to runs/signoff.csv)

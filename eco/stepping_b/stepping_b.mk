@@ -35,6 +35,9 @@ gds-b: report-b
 	  -rd def_file=$(B_BUILD)/6_final.def -rd gds_file=$(B_BUILD)/6_final.gds -rd top=$(DESIGN) \
 	  -rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)"
 
+views-b: gds-b
+	$(call write_views,b,$(B_LOGS),$(B_BUILD)/views)
+
 signoff-b: gds-b
 	signoff run signoff/$(DESIGN)_b.toml --out build/signoff/$(DESIGN)_b -j $(THREADS)
 
