@@ -45,3 +45,53 @@ Sign-off's ``frozen`` check counts 409 cells added (the antenna diodes aside), 4
 Sign-off reads setup at +0.126 ns at the slow corner, hold at +0.056 ns at the fast corner (``erasure_store.correction_queue_column[22]`` into ``row_solver.correction_column[6]``), the worst transition at 0.718 ns, power at the workload at 72.15 mW, and IR drop at 0.353% on VDD and 0.493% on VSS. The project's checks on the stepping B database pass: clk_core reads 2.643 ns of insertion and 0.474 ns of skew at the slow corner (2.661 and 0.492 in stepping A), the macros lead their registers by at most 0.053 ns, hold buffers are 3.31% of cell area, routed utilization is 63.51%, and the four-state run and the scan shift pass.
 
 Not run: gate-level simulation with delays, the hand-off views of stepping B (``make views`` writes stepping A's), and DRC inside the SRAMs.
+
+Worst paths
+-----------
+
+The worst setup and hold paths below come from stepping B's sign-off reports in ``build/signoff/delavan_b/timing``, and their slacks agree with the figures above. The excerpts are copied line for line from those reports, but most of the clock tree and of the logic is left out of each.
+
+Setup is worst in the func mode at the slow corner, at +0.126 ns from ``row_solver.lanes[0].row_lane.phase[2]`` to ``row_solver.lanes[3].row_lane.zero_target[8]`` (``build/signoff/delavan_b/timing/func/slow_1p08V_125C/setup.rpt``)::
+
+  Startpoint: row_solver.lanes[0].row_lane.phase[2]$_DFF_PN0_
+  Endpoint: row_solver.lanes[3].row_lane.zero_target[8]$_DFFE_PP_
+                      0.0509    0.0007    2.4184 ^ row_solver.lanes[0].row_lane.phase[2]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+       1   51.8859    0.2820    0.5530    3.6068 v _37698_/X (sg13g2_mux2_1)
+       3   33.9767    0.2225    0.3004    4.1458 ^ place19138/X (sg13g2_buf_1)
+       7   31.7785    0.2099    0.3178    4.4636 ^ place19137/X (sg13g2_buf_1)
+       7   30.3203    0.2009    0.3035    4.7671 ^ place19136/X (sg13g2_buf_1)
+       1   19.2544    0.3227    0.3294    8.6134 ^ _51086_/Y (sg13g2_xnor2_1)
+       1    3.6852    0.1312    0.2033    8.8167 v _51087_/Y (sg13g2_a21oi_1)
+                                          8.8169   data arrival time
+                      0.0517    0.0021    9.3231 ^ row_solver.lanes[3].row_lane.zero_target[8]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                               -0.2000    9.1231   clock uncertainty
+                                0.1881    9.3112   clock reconvergence pessimism
+                               -0.3687    8.9425   library setup time
+                                          0.1257   slack (MET)
+
+This is stepping A's worst cone again, the column select mux ``_37698_`` and the three sg13g2_buf_1 buffers behind it at the same delays, but it ends at an endpoint that stepping A met at +0.178 ns. Most of the 52 ps lost there sits in the last two stages. Net ``_22857_`` from ``_51086_`` (sg13g2_xnor2_1) to ``_51087_`` keeps its route, but the extraction now gives it about 3 fF of coupling to the net of ``lanes[3].row_lane.zero_target[4]``, which the ECO rebuffered with ``wire26476`` (sg13g2_buf_4) in the same row. ``_51086_`` takes 0.329 ns instead of 0.297 ns, and the data path grows by 48 ps. Both clocks arrive about 23 ps earlier than in stepping A, which cancels out. After reconvergence pessimism the capture clock is 50 ps ahead of the launch clock.
+
+The ECO repairs setup only when the worst slack falls below 0.03 ns, and it never worked on this path. Sizing the three buffers is the first thing to try, because resized cells pass the frozen check (the ECO already resized 401). A what-if on stepping B's database and slow-corner extraction (``build/worst_paths``, sizes changed in memory and wires left as extracted) gives +0.195 ns for the block with sg13g2_buf_2 in their place, with ``lanes[0].row_lane.zero_target[4]`` then leading. Hold through those buffers stays above 0.79 ns at the fast corner. The coupling on ``_22857_`` is the other target, because the library has no stronger sg13g2_xnor2 than the _1 size. Routing ``_22857_`` and the zero_target[4] net apart would give back up to 28 ps before ``lanes[3].row_lane.zero_target[11]`` (+0.154 ns) leads.
+
+Hold is worst at the fast corner, at +0.056 ns in both modes, from ``erasure_store.correction_queue_column[22]`` to the scan input of ``row_solver.correction_column[6]`` (``build/signoff/delavan_b/timing/func/fast_1p32V_m40C/hold.rpt``, with the same path in the shift mode's report)::
+
+  Startpoint: erasure_store.correction_queue_column[22]$_DFFE_PP_
+  Endpoint: row_solver.correction_column[6]$_DFFE_PP_
+       2   92.4762    0.0724    0.0531    0.0531 ^ clk_core (in)
+       1   12.2143    0.0398    0.0852    0.3587 ^ erasure_store.gate.gate/GCLK (sg13g2_slgcp_1)
+                      0.0217    0.0013    0.8829 ^ erasure_store.correction_queue_column[22]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+       3   13.3013    0.0399    0.1410    1.0238 v erasure_store.correction_queue_column[22]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+                      0.0400    0.0010    1.0248 v row_solver.correction_column[6]$_DFFE_PP_/SCD (sg13g2_sdfrbpq_1)
+       2   92.4762    0.0724    0.0558    0.0558 ^ clk_core (in)
+       1   51.9584    0.0271    0.0769    0.1327 ^ delaybuf_14_clk_core/X (sg13g2_buf_8)
+                      0.0224    0.0022    1.0054 ^ row_solver.correction_column[6]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                                0.0600    1.0654   clock uncertainty
+                                0.0000    1.0654   clock reconvergence pessimism
+                               -0.0964    0.9690   library hold time
+                                          0.0559   slack (MET)
+
+This is a scan hop with no cell between two registers about 10 um apart, and the clock-to-Q time of 0.141 ns is the whole data path. The launch clock comes through the erasure store's clock gate (``erasure_store.gate.gate``) and its own tree, while the capture clock comes through the register tree behind ``delaybuf_14_clk_core``. The two trees part at the clock port, leaving almost no pessimism to credit, and the capture clock arrives 0.123 ns after the launch clock. The 60 ps of uncertainty and a library hold time of -0.096 ns then leave +0.056 ns.
+
+A delay cell in front of the scan input would add margin at no cost, because the hop has 6.0 ns of setup slack in the func mode and 38.9 ns in the shift mode at the slow corner. One cell on this hop alone would hardly move the block's figure, though. Sign-off's endpoint list at the fast corner has seven endpoints under 60 ps, six of them scan inputs and one a data input of the macro ``erasure_store.ef1``, with ``input_unit.skid_slot[2]`` at +0.056 ns right behind this one. Of the 28 endpoints under 70 ps, 26 are scan inputs. The ECO's hold repair works to a margin of 0.02 ns, which is why it stopped after the one buffer on ``bist_wdata[26]``. A margin of about 70 ps would put delay cells on those scan hops, one per hop, well within the ECO's limit of 1,681 touched cells (927 used).
+
+The worst setup path of the shift mode is the output FIFO's crossing from ``output_unit.fifo_memory[204]`` to ``output_unit.out_data[0]`` under the 7.0 ns max-delay bound, and at +4.993 ns it needs no attention.

@@ -61,3 +61,54 @@ The clock tree of the second pass was skewed by the macros' clock pins, which th
 The RTL comparison failed in the arrival decoder's row lane. Its erasure inputs are tied to zero, so synthesis replaces the erasure locators with constants and merges the slot candidates and remainders, which then always hold equal values. The check found no partner for those 57 registers, and all 23 differences came through them. They are listed under ``[[retimed]]`` in ``signoff/delavan.toml``, and the check then passes, with 473 of 22,095 compare points resting on 64 random runs of 20,000 cycles instead of a proof.
 
 Not run or not judged: gate-level simulation with delays, and DRC inside the SRAMs, which sign-off treats as the kit's black boxes.
+
+Worst paths
+-----------
+
+The worst setup and hold paths below come from the sign-off reports of this run in ``build/signoff/delavan/timing``, and their slacks agree with the figures above. The excerpts are copied line for line from those reports, but most of the clock tree and of the logic is left out of each.
+
+Setup is worst in the func mode at the slow corner, at +0.172 ns from ``row_solver.lanes[0].row_lane.phase[2]`` to ``row_solver.lanes[3].row_lane.zero_target[11]`` (``build/signoff/delavan/timing/func/slow_1p08V_125C/setup.rpt``)::
+
+  Startpoint: row_solver.lanes[0].row_lane.phase[2]$_DFF_PN0_
+  Endpoint: row_solver.lanes[3].row_lane.zero_target[11]$_DFFE_PP_
+                      0.0509    0.0007    2.4410 ^ row_solver.lanes[0].row_lane.phase[2]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+       2   19.4979    0.1482    0.4075    2.8485 ^ row_solver.lanes[0].row_lane.phase[2]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       8  142.2710    0.1340    0.2259    3.0744 ^ place21574/X (sg13g2_buf_8)
+       1   51.8906    0.2820    0.5487    3.6231 v _37698_/X (sg13g2_mux2_1)
+       3   34.0378    0.2229    0.3005    4.1619 ^ place19138/X (sg13g2_buf_1)
+       7   31.7729    0.2099    0.3179    4.4798 ^ place19137/X (sg13g2_buf_1)
+       7   30.3191    0.2009    0.3035    4.7833 ^ place19136/X (sg13g2_buf_1)
+                                          8.8147   data arrival time
+                      0.0529    0.0021    9.3467 ^ row_solver.lanes[3].row_lane.zero_target[11]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                               -0.2000    9.1467   clock uncertainty
+                                0.1903    9.3370   clock reconvergence pessimism
+                               -0.3503    8.9867   library setup time
+                                          0.1720   slack (MET)
+
+The path is the phase 3 update of the zero-match target. Every row lane receives the same erasure columns, and the netlist serves the four lanes almost entirely from lane 0's phase and column registers and the locator logic behind them. The buffer ``place21574`` carries phase[2] about 530 um to the column select mux ``_37698_`` (sg13g2_mux2_1), which sits by lane 0's column registers and drives 52 fF over 205 um back towards the tables, taking 0.55 ns. Three sg13g2_buf_1 placement buffers in series then fan the selected column bit out at about 0.3 ns each, ahead of the locator tables and the multiplier's XOR chain. Clock skew costs little here. After 0.190 ns of reconvergence pessimism is credited, the capture clock is 47 ps ahead of the launch clock, and the library setup time of the capturing sg13g2_sdfrbpq_1 is 0.350 ns.
+
+The first thing to try is a larger size for the mux and the three buffers, because they are the slowest stages on the path that carry no logic, and an ECO can resize them without changing the netlist's function. A what-if on this database and its slow-corner extraction (``build/worst_paths``, sizes changed in memory and wires left as extracted) moves this endpoint to +0.340 ns with sg13g2_buf_2 for the three buffers, or to +0.264 ns with sg13g2_mux2_2 for ``_37698_``. The block would still only reach +0.209 ns in either case, because ``lanes[0].row_lane.locator_cube[26]`` (from phase[1]) and the zero_target[4] endpoints of the same locator cone come next. Their select muxes and buffers would have to be sized as well. Hold through the three buffers stays above 0.8 ns at the fast corner after the change. A larger gain needs a later RTL revision that registers the selected erasure column a phase ahead, as commit a48a3c3 did for the zero-match target. That takes the select net and the mux, 0.77 ns on this path, out of the cycle.
+
+Hold is worst at the fast corner, at +0.052 ns in both modes, from the input port ``bist_wdata[26]`` to ``test_data[26]`` (``build/signoff/delavan/timing/func/fast_1p32V_m40C/hold.rpt``)::
+
+  Startpoint: bist_wdata[26] (input port clocked by clk_core)
+       2   44.2812    0.0229    0.0569    0.4238 ^ clkbuf_1_1_3_clk_core_regs/X (sg13g2_buf_8)
+                      0.0219    0.0021    0.9098 ^ erasure_store.ef0.b_data_q[24]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                0.0000    0.9098 v input external delay
+       1   12.3150    0.0155    0.0061    0.9159 v bist_wdata[26] (in)
+       1  197.8124    0.0957    0.0710    0.9869 v input22787/X (sg13g2_buf_4)
+                      0.1922    0.0803    1.0672 v test_data[26]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+       2   44.2812    0.0229    0.0629    0.4684 ^ clkbuf_1_1_3_clk_core_regs/X (sg13g2_buf_8)
+       1  133.2192    0.0443    0.0598    0.6448 ^ clkbuf_3_5_0_clk_core_regs/X (sg13g2_buf_8)
+       2   37.4237    0.0245    0.1305    0.7753 ^ clkbuf_3_5_1_clk_core_regs/X (sg13g2_buf_8)
+                      0.0219    0.0014    1.1033 ^ test_data[26]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                0.0400    1.1433   clock uncertainty
+                                0.0000    1.1433   clock reconvergence pessimism
+                               -0.1285    1.0149   library hold time
+                                          0.0524   slack (MET)
+
+The port's hold budget starts with the clock of a register at the mean arrival (``erasure_store.ef0.b_data_q[24]``, 0.910 ns). The data reach ``test_data[26]`` 0.157 ns later through the input buffer ``input22787``, which drives 198 fF of wire to a register placed about 850 um across and 350 um up from the port. The capture clock arrives 0.194 ns after the reference. Much of that lies below ``clkbuf_3_5_0_clk_core_regs``, which drives 133 fF and leaves the next buffer at 0.131 ns, about twice its neighbours. The report credits no reconvergence pessimism, although both clock paths share the tree down to ``clkbuf_1_1_3_clk_core_regs`` (the two lines of that name), where early and late derating already differ by 45 ps.
+
+A delay cell between the port and ``input22787`` is the fix to try, because the port's setup budget leaves 2.38 ns on this endpoint at the slow corner. Stepping B's ECO did this with one sg13g2_dlygate4sd3_1 (``hold26629``), and stepping B's sign-off reads +0.263 ns on this endpoint even with 60 ps of hold uncertainty. For stepping A the block's hold would then stop at the next endpoint, the scan hop into ``row_solver.correction_column[6]`` at +0.069 ns.
+
+The worst setup path of the shift mode is the output FIFO's crossing from ``output_unit.fifo_memory[134]`` to ``output_unit.out_last`` under the 7.0 ns max-delay bound, and at +4.917 ns it needs no attention.
