@@ -248,7 +248,23 @@ A macro row is four banks of 419.95 um, 10 um between the banks of a pair and 10
 Power grid
 ----------
 
-Standard cells use Metal1 rails. Metal5 carries horizontal straps that also cross the macros' Metal4 supply pins, and TopMetal1 carries vertical straps and the block's supply pins. TopMetal2 is left to the chip. ``VDDARRAY`` joins ``VDD``. The static drop is limited to 3% on each of ``VDD`` and ``VSS``.
+Standard cells use Metal1 rails, 0.44 um wide on every row boundary. TopMetal1 carries vertical straps 4 um wide, which are also the block's supply pins. A ``VDD`` strap stands every 60 um from 20 um inside the core's west edge, and a ``VSS`` strap 30 um east of each. The rails join the TopMetal1 straps through via stacks at every crossing, so Metal2 to Metal5 carry no supply over the standard cells and stay free for signals. Each macro has a grid of its own, Metal5 straps 2 um wide at a 20 um pitch, which cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and join the TopMetal1 straps above it. ``VDDARRAY`` joins ``VDD``. TopMetal2 is left to the chip.
+
+The static drop of 3% on each of ``VDD`` and ``VSS`` is shared between the levels, because their drops add. The block takes 1% (12 mV), from its TopMetal1 straps to the cells, and the chip's grid takes the other 2%, from its supply to the block's straps. The chip feeds each net through TopMetal2 straps that alternate ``VDD`` and ``VSS`` every 50 um, as the integration notes state, and sign-off feeds the block at exactly those crossings.
+
+The sizes follow from the block's current and from the sheet resistance and current limits of the kit's technology LEF. The block draws 60 mA at 72 mW and 1.2 V, about 24 mA/mm\ :sup:`2` over the core, and the ten macros draw 9.4 mA of it.
+
+======================================  ==============================================================================================================
+item                                    derivation
+======================================  ==============================================================================================================
+TopMetal1 strap width, 4 um             15 mA/um allows 60 mA, the whole block's current, in one strap. The width also takes an array of the chip's TopVia2 cuts at each crossing.
+TopMetal1 pitch, 60 um a net            A 420 um bank lies under seven straps of each net, so every Metal5 strap of a macro joins seven TopMetal1 straps of its net.
+Metal1 rail between its straps          At 0.31 ohm/um and 0.09 uA/um of row current, a 60 um rail fed at both ends drops 0.013 mV (i r L\ :sup:`2`/8), so even ten times the average density leaves the rails far inside 12 mV.
+rail to strap via stack                 Each stack serves 60 um of rail, 5.5 uA at the average density, against 0.4 mA a cut on Via1 to Via4.
+Metal5 macro straps, 2 um at 20 um      2 mA/um allows 4 mA a strap, four times a macro's average current of 0.94 mA, and each macro has seven straps of each net across its height.
+======================================  ==============================================================================================================
+
+The drop therefore gathers where a rail has no strap of its net beyond it, between the outermost straps and the core edge, and round the macros, whose current enters through their own grids. The measured figures are in the integration notes.
 
 Timing budgets
 --------------
