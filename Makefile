@@ -122,6 +122,17 @@ signoff: gds gds-b
 	$(MAKE) --no-print-directory -k checks-b || status=1; \
 	exit $$status
 
+# a release: both sign-offs, the views of both steppings, then each sign-off against the release bars
+# (make -j2 writes the views while sign-off runs)
+.PHONY: release release-a release-b
+release: release-a release-b
+
+release-a: signoff views
+	signoff run signoff/$(DESIGN).toml --release --out build/signoff/$(DESIGN)_release -j $(THREADS)
+
+release-b: signoff views-b
+	signoff run signoff/$(DESIGN)_b.toml --release --out build/signoff/$(DESIGN)_b_release -j $(THREADS)
+
 ci-place: global-place
 	@$(MAKE) --no-print-directory check-constraints ODB=$(BUILD)/3_1_gplace.odb
 	@$(MAKE) --no-print-directory check-floorplan-run ODB=$(BUILD)/3_1_gplace.odb
