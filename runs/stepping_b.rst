@@ -71,7 +71,7 @@ Setup is worst in the func mode at the slow corner, at +0.126 ns from ``row_solv
 
 This is stepping A's worst cone again, the column select mux ``_37698_`` and the three sg13g2_buf_1 buffers behind it at the same delays, but it ends at an endpoint that stepping A met at +0.178 ns. Most of the 52 ps lost there sits in the last two stages. Net ``_22857_`` from ``_51086_`` (sg13g2_xnor2_1) to ``_51087_`` keeps its route, but the extraction now gives it about 3 fF of coupling to the net of ``lanes[3].row_lane.zero_target[4]``, which the ECO rebuffered with ``wire26476`` (sg13g2_buf_4) in the same row. ``_51086_`` takes 0.329 ns instead of 0.297 ns, and the data path grows by 48 ps. Both clocks arrive about 23 ps earlier than in stepping A, which cancels out. After reconvergence pessimism the capture clock is 50 ps ahead of the launch clock.
 
-The ECO repairs setup only when the worst slack falls below 0.03 ns, and it never worked on this path. Sizing the three buffers is the first thing to try, because resized cells pass the frozen check (the ECO already resized 401). A what-if on stepping B's database and slow-corner extraction (``build/worst_paths``, sizes changed in memory and wires left as extracted) gives +0.195 ns for the block with sg13g2_buf_2 in their place, with ``lanes[0].row_lane.zero_target[4]`` then leading. Hold through those buffers stays above 0.79 ns at the fast corner. The coupling on ``_22857_`` is the other target, because the library has no stronger sg13g2_xnor2 than the _1 size. Routing ``_22857_`` and the zero_target[4] net apart would give back up to 28 ps before ``lanes[3].row_lane.zero_target[11]`` (+0.154 ns) leads.
+The ECO repairs setup only when the worst slack falls below 0.03 ns, and it never worked on this path. Sizing the three buffers is the first thing to try, because resized cells pass the frozen check (the ECO already resized 401). A what-if on stepping B's database and slow-corner extraction (an OpenROAD session at one corner, sizes changed in memory and wires left as extracted, a scratch run not kept in the repository) gives +0.195 ns for the block with sg13g2_buf_2 in their place, with ``lanes[0].row_lane.zero_target[4]`` then leading. Hold through those buffers stays above 0.79 ns at the fast corner. The coupling on ``_22857_`` is the other target, because the library has no stronger sg13g2_xnor2 than the _1 size. Routing ``_22857_`` and the zero_target[4] net apart would give back up to 28 ps before ``lanes[3].row_lane.zero_target[11]`` (+0.154 ns) leads.
 
 Hold is worst at the fast corner, at +0.056 ns in both modes, from ``erasure_store.correction_queue_column[22]`` to the scan input of ``row_solver.correction_column[6]`` (``build/signoff/delavan_b/timing/func/fast_1p32V_m40C/hold.rpt``, with the same path in the shift mode's report)::
 

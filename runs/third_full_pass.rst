@@ -87,7 +87,7 @@ Setup is worst in the func mode at the slow corner, at +0.172 ns from ``row_solv
 
 The path is the phase 3 update of the zero-match target. Every row lane receives the same erasure columns, and the netlist serves the four lanes almost entirely from lane 0's phase and column registers and the locator logic behind them. The buffer ``place21574`` carries phase[2] about 530 um to the column select mux ``_37698_`` (sg13g2_mux2_1), which sits by lane 0's column registers and drives 52 fF over 205 um back towards the tables, taking 0.55 ns. Three sg13g2_buf_1 placement buffers in series then fan the selected column bit out at about 0.3 ns each, ahead of the locator tables and the multiplier's XOR chain. Clock skew costs little here. After 0.190 ns of reconvergence pessimism is credited, the capture clock is 47 ps ahead of the launch clock, and the library setup time of the capturing sg13g2_sdfrbpq_1 is 0.350 ns.
 
-The first thing to try is a larger size for the mux and the three buffers, because they are the slowest stages on the path that carry no logic, and an ECO can resize them without changing the netlist's function. A what-if on this database and its slow-corner extraction (``build/worst_paths``, sizes changed in memory and wires left as extracted) moves this endpoint to +0.340 ns with sg13g2_buf_2 for the three buffers, or to +0.264 ns with sg13g2_mux2_2 for ``_37698_``. The block would still only reach +0.209 ns in either case, because ``lanes[0].row_lane.locator_cube[26]`` (from phase[1]) and the zero_target[4] endpoints of the same locator cone come next. Their select muxes and buffers would have to be sized as well. Hold through the three buffers stays above 0.8 ns at the fast corner after the change. A larger gain needs a later RTL revision that registers the selected erasure column a phase ahead, as commit a48a3c3 did for the zero-match target. That takes the select net and the mux, 0.77 ns on this path, out of the cycle.
+The first thing to try is a larger size for the mux and the three buffers, because they are the slowest stages on the path that carry no logic, and an ECO can resize them without changing the netlist's function. A what-if on this database and its slow-corner extraction (an OpenROAD session at one corner, sizes changed in memory and wires left as extracted, a scratch run not kept in the repository) moves this endpoint to +0.340 ns with sg13g2_buf_2 for the three buffers, or to +0.264 ns with sg13g2_mux2_2 for ``_37698_``. The block would still only reach +0.209 ns in either case, because ``lanes[0].row_lane.locator_cube[26]`` (from phase[1]) and the zero_target[4] endpoints of the same locator cone come next. Their select muxes and buffers would have to be sized as well. Hold through the three buffers stays above 0.8 ns at the fast corner after the change. A larger gain needs a later RTL revision that registers the selected erasure column a phase ahead, as commit a48a3c3 did for the zero-match target. That takes the select net and the mux, 0.77 ns on this path, out of the cycle.
 
 Hold is worst at the fast corner, at +0.052 ns in both modes, from the input port ``bist_wdata[26]`` to ``test_data[26]`` (``build/signoff/delavan/timing/func/fast_1p32V_m40C/hold.rpt``)::
 
