@@ -28,4 +28,5 @@ delavan_b,power_mw,72.1465
 delavan_b,setup_slack_ns,0.125675
 delavan_b,synth_cells,36573
 delavan_b,timed_endpoints,27597
+delavan_b,touched_instances,990
 delavan_b,wire_length_um,3.59501e+06
