@@ -6,25 +6,30 @@ Delavan-PCD is delivered as one hardened block. The chip carries four instances,
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/delavan/views`` from the signed-off database. Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip level.
+``make views`` writes stepping A's views into ``build/delavan/views``, and ``make views-b`` writes stepping B's into ``build/delavan_b/views``, each from its own signed-off database. Stepping B's views are written with its own constraints, ``eco/stepping_b/func.sdc`` and ``eco/stepping_b/shift.sdc``, which take stepping A's and raise the hold uncertainty to 60 ps and lower the maximum transition to 0.8 ns. The two steppings have the same pins, outline and clock tree, but their views differ, down to the antenna figure of ``bist_wdata[26]``, where stepping B has a hold delay cell, and must not be mixed.
 
-==================  ====================================================
+==================  ============================================================================
 view                file
-==================  ====================================================
+==================  ============================================================================
 layout              ``delavan.gds``
 abstract            ``delavan.lef``
 timing              ``delavan_slow.lib``, ``delavan_typ.lib``, ``delavan_fast.lib``
 netlist             ``delavan.v``
-parasitics          ``delavan_slow.spef``, ``delavan_fast.spef``
+parasitics          ``delavan_slow.spef``, ``delavan_typ.spef``, ``delavan_fast.spef``
 constraints         ``delavan_func.sdc``, ``delavan_shift.sdc``
-==================  ====================================================
+clock latency       ``delavan_slow_clock_latency.rpt`` and the same for ``typ`` and ``fast``
+==================  ============================================================================
 
-Stepping B has the same pins, outline, abstract and clock tree as stepping A. ``make gds-b`` writes its database, netlist, SPEF and GDS into ``build/delavan_b``, and its timing is read with ``eco/stepping_b/func.sdc`` and ``eco/stepping_b/shift.sdc``, which raise the hold uncertainty to 60 ps and lower the maximum transition to 0.8 ns.
+Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip level. The timing models are written from the function mode's clocks, case analysis and exceptions, without the block's test drivers and loads (``set_driving_cell`` and ``set_load``), because the model would otherwise carry that driver and load in every arc. The chip's own driver and load then apply at each pin. Input arcs are setup and hold times for a sharp edge at the pin, and output arcs are indexed by the load at the pin. The SDC views are the block's full constraints, test drivers and loads included.
+
+The abstract gives each signal pin the antenna figures of the cells on its net inside the block, written by ``flow/scripts/abstract_antenna.tcl`` from the database. Inputs carry ``ANTENNAGATEAREA`` (0.109 um\ :sup:`2` where a hold delay cell takes the pin, 0.315 um\ :sup:`2` where a port buffer does, 0.725 um\ :sup:`2` on ``clk_out`` and 1.451 um\ :sup:`2` on ``clk_core``), and outputs carry ``ANTENNADIFFAREA`` of their sg13g2_buf_4 driver (1.414 um\ :sup:`2`). No diode is placed at the pins, so the chip's router protects its own nets into the block from these figures. The block's own wire on each port net is not given as partial metal area.
 
 Outline and pins
 ----------------
 
 The die is a 3:2 rectangle, 1,967.04 by 1,311.66 um in the third full pass. Its size follows the synthesized cell area at 52% utilization. The input stream pins are at mid-height of the west edge and the output stream pins on the east edge, below the erasure-flag macros. Clocks, resets, scan and memory test pins are on the south edge, inside the opening between the two bank pairs, with ``clk_core`` at the centre of the opening and ``clk_out`` and ``rst_out_n`` at its east end. Signal pins are on Metal2 and Metal3. Signals inside the block use Metal1 to Metal5, so the chip may route over the block on TopMetal1 only between the block's straps, and on TopMetal2 freely.
+
+The block carries no metal or active fill, and the kit's density rules were not checked on it, so the chip's fill must cover the block.
 
 Clocks and timing
 -----------------
@@ -42,7 +47,51 @@ scan, in shift                      25 MHz                     40% of the period
 
 ``clk_core`` and ``clk_out`` must stay asynchronous to each other. Both resets may be asserted at any time and must be released cleanly, since each is released through the block's own synchronizer. ``scan_mode`` must be held low in function.
 
+The chip balances its own tree against the insertion delays below, from each clock pin to the registers' and macros' clock pins. They come from the clock latency reports of the release 1.0 views, without on-chip variation and for a sharp edge at the pin, so the chip adds its own driver's delay into the pin capacitance. The capacitance is that of the Liberty view at each corner, the pin's wire and its first buffers. These figures leave out the sg13g2_buf_4 that the block's constraints put on each clock pin, about 0.2 ns on ``clk_core`` at the slow corner, which the block's own clock-tree check includes in its insertion delay (2.661 ns in the third full pass).
+
+=========  ========  ================  ================  ================  ================
+clock      corner    stepping A (ns)   stepping B (ns)   skew A, B (ns)    pin capacitance
+=========  ========  ================  ================  ================  ================
+clk_core   slow      1.956 to 2.448    1.956 to 2.429    0.492, 0.474      110 fF
+clk_core   typical   1.227 to 1.543    1.226 to 1.531    0.317, 0.305      101 fF
+clk_core   fast      0.822 to 1.038    0.822 to 1.029    0.217, 0.206      92 fF
+clk_out    slow      0.800 to 0.997    0.791 to 0.981    0.197, 0.191      73 fF
+clk_out    typical   0.507 to 0.633    0.502 to 0.622    0.126, 0.120      67 fF
+clk_out    fast      0.349 to 0.433    0.346 to 0.425    0.084, 0.079      60 fF
+=========  ========  ================  ================  ================  ================
+
+Scan test
+---------
+
+The block has eight scan chains, stitched by location. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock.
+
+=======  ============  ==============  ========  ==========================================
+chain    input         output          clock     scan cells
+=======  ============  ==============  ========  ==========================================
+0        scan_in[0]    scan_out[0]     clk_core  871
+1        scan_in[1]    scan_out[1]     clk_core  871
+2        scan_in[2]    scan_out[2]     clk_core  872
+3        scan_in[3]    scan_out[3]     clk_core  871
+4        scan_in[4]    scan_out[4]     clk_core  872
+5        scan_in[5]    scan_out[5]     clk_core  871
+6        scan_in[6]    scan_out[6]     clk_core  872
+7        scan_in[7]    scan_out[7]     clk_out   69
+=======  ============  ==============  ========  ==========================================
+
+The chains shift with ``scan_mode`` and ``scan_en`` high and both resets (``rst_core_n``, ``rst_out_n``) held high, at up to 25 MHz on each clock, with 40% of the period for the tester's input and output delays. ``scan_mode`` holds the clock gates open and makes the reset synchronizers transparent. The block is timed in function (``scan_mode`` and ``scan_en`` low) and in shift. Capture with ``scan_mode`` high and ``scan_en`` low is not a timed mode of the block.
+
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 4 um wide at a 60 um pitch, alternating ``VDD`` and ``VSS``. The chip must connect them from TopMetal2 straps that cross them, alternating ``VDD`` and ``VSS`` every 50 um, so that each net is fed every 100 um along every strap. The block's sign-off IR-drop analysis uses exactly these feed points. The static drop of 3% a rail is the whole budget of the block level, and the chip's grid above the feed points has its own share, since the two drops add.
+The block's supply pins are its TopMetal1 straps, 4 um wide, with a ``VDD`` strap every 60 um and a ``VSS`` strap 30 um east of each. The chip must connect them from TopMetal2 straps that cross them, alternating ``VDD`` and ``VSS`` every 50 um with the first ``VDD`` strap 50 um above the die's south edge, so that each net is fed every 100 um along every strap of its net. The block's sign-off IR-drop analysis is fed at exactly these crossings, which ``scripts/power_sources.py`` writes into the sign-off configurations.
+
+The static drop of 3% on each rail is shared, because the block's drop and the chip's add. The block's share is 1% (12 mV) from its straps to its cells, and sign-off holds it there by a goal. The chip's share is 2% (24 mV) from its supply to the crossings above.
+
+=======  ===========  ===================  ===================
+rail     block share  stepping A           stepping B
+=======  ===========  ===================  ===================
+VDD      1%           0.354% (4.24 mV)     0.353% (4.24 mV)
+VSS      1%           0.494% (5.92 mV)     0.493% (5.91 mV)
+=======  ===========  ===================  ===================
+
+The figures are the release 1.0 sign-off runs' static drop at the bench workload, 72 mW (60 mA), of which the macros take 11.3 mW. The worst ``VDD`` drop lies at the west core edge, where the rails run on 20 um beyond the first ``VDD`` strap, and the worst ``VSS`` drop at the east core edge below ``ef1``.

@@ -66,6 +66,16 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 0 (router and KLayout deck)
      - 911,340 routed
      - ``stepping_b.rst``
+   * - release 1.0
+     - 6d5bc8e (layout), 7187449 (sign-off)
+     - both steppings from an empty build folder, ``make signoff``, the views of both, and ``signoff run --release`` on each
+     - +0.172 (A), +0.126 (B)
+     - 0
+     - +0.052 (A), +0.056 (B)
+     - 0
+     - 0 (router and KLayout deck)
+     - 903,602 (A), 911,340 (B) routed
+     - ``release_1_0.rst``
 
 RTL freeze
 ----------
@@ -74,4 +84,4 @@ The RTL is frozen at commit e3fd1b4. It holds the changes that the first full pa
 
 One change followed the freeze. Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
 
-``signoff.csv`` is written by ``signoff run signoff/delavan.toml --record`` and holds the main figures of the third full pass (``delavan``) and of stepping B (``delavan_b``), which the sign-off check ``record`` compares with later runs.
+``signoff.csv`` is written by ``signoff run signoff/delavan.toml --record`` and holds the main figures of the third full pass (``delavan``) and of stepping B (``delavan_b``), which the sign-off check ``record`` compares with later runs. Stepping B's touched-instance figure was added for release 1.0 by ``--only frozen,goals --record``, and the release reproduced every other figure.

@@ -6,13 +6,15 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 ## Status
 
-Both steppings are signed off: the whole sign-off run of each routed database ends in SIGNOFF PASS. Stepping B is built from stepping A by an ECO. The third full pass, from the RTL of commit a48a3c3 and the flow of commit 471528f, is the reference below. Its layouts were built with `make gds THREADS=8` and `make gds-b THREADS=8`, which are the stages that `make signoff THREADS=8` runs before the two sign-off runs and the project's own checks. `runs/third_full_pass.rst` records it. The block is one flat level, so its flat timing is its sign-off timing.
+Release 1.0 is signed off. Both steppings were built at `THREADS=8` in a clean clone with an empty build folder, the layout stages at commit 6d5bc8e and `make signoff` and the views at commit 1cbf5ff, which changed no stage input. The release runs of both steppings (`signoff run --release`), at commit 7187449, end in SIGNOFF PASS with nothing open. `runs/release_1_0.rst` records the run, the views written and what was not run. The layouts are those of the third full pass (stepping A, RTL a48a3c3, flow 471528f) and of stepping B, so the figures below come from `runs/third_full_pass.rst` and `runs/stepping_b.rst` and were reproduced exactly by the release. The block is one flat level, so its flat timing is its sign-off timing.
 
-Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 927 of stepping A's 56,066 instances (1.65%, against 3%), and `runs/stepping_b.rst` gives its figures before and after. Its sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline.
+Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 927 of stepping A's 56,066 instances (1.65%, against 3%), and its sign-off holds the frozen check's count of added, resized and moved cells (990) to 3% of stepping A's placed instances by a goal. The sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline. `make views-b` writes its own hand-off views.
+
+Open after release 1.0: gate-level simulation with delays, DRC inside the kit's SRAMs (black boxes to sign-off), the kit's density rules (the block has no fill), and a chip-level timing run on the views.
 
 The RTL was frozen at commit e3fd1b4. One later change, commit a48a3c3, came from the second pass's setup report and is recorded in `runs/README.rst`.
 
-The design has 36,573 cells after synthesis, 11% over the specification's estimate of about 33,000, with ROW_LANES = 4. Nothing was added or removed to move that figure. The locked limits give a planned size of 66,000 cells, twice the estimate, so the sign-off size check allows up to 99,000 and is looser than the specification. The locked figure is left as it is.
+The design has 36,573 cells after synthesis, 11% over the specification's estimate of about 33,000, with ROW_LANES = 4. Nothing was added or removed to move that figure. The locked limits give a planned size of 44,000 cells, so the sign-off size check allows up to 66,000 (1.5 times it), twice the estimate. That bar is looser than the estimate, and the table below measures the design against the estimate. The locked limits also hold the die to 2,581,000 um², the outline of the third full pass at RTL freeze.
 
 | target | specification | stepping A | stepping B | run |
 | --- | --- | --- | --- | --- |
@@ -28,9 +30,9 @@ The design has 36,573 cells after synthesis, 11% over the specification's estima
 | macro clock lead | at most 0.2 ns | 0.034 ns | 0.053 ns | `scripts/clock_tree.tcl` |
 | hold buffers | under 8% of cell area | 3.33% | 3.31% | `scripts/hold_buffers.tcl` |
 | utilization | 52% at the floorplan, under 65% routed | 51.95%, 63.19% | 63.51% routed | `scripts/utilization.tcl` |
-| ECO size | at most 3% of instances | .. | 927 of 56,066 (1.65%) | stepping B |
+| ECO size | at most 3% of instances | .. | 927 of 56,066 (1.65%), sign-off count 990 of 1,681 | stepping B, sign-off goal |
 | outline | 3:2 rectangle | die 1,967.04 x 1,311.66 um | frozen | third full pass |
-| static IR drop | at most 3% a rail | 0.354% VDD, 0.494% VSS | 0.353%, 0.493% | sign-off `ir` |
+| static IR drop | 3% a rail, 1% of it the block's | 0.354% VDD, 0.494% VSS | 0.353%, 0.493% | sign-off `ir` and goal |
 | DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | clean | sign-off |
 | cells | about 33,000 | 36,573 after synthesis (11% over) | same netlist and buffers | sign-off `size` |
 | power at the workload | .. | 72.09 mW | 72.15 mW | sign-off `power` |
@@ -65,7 +67,10 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus V
 | `make place` | synthesis, floorplan, power grid, scan insertion, placement and repair |
 | `make signoff` | every stage of both steppings to GDS, the whole sign-off run of each and the project's own checks |
 | `make gds-b` | stepping B: the ECO on stepping A's routed database, its figures before and after, and its GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make views` | stepping A's hand-off views: GDS, LEF with antenna figures, Liberty and SPEF for each corner, netlist, SDC for each mode and clock latency reports |
+| `make views-b` | the same views of stepping B, from its database and constraints |
+| `make release` | `make signoff`, the views of both steppings, then each sign-off run with `--release` (run it as `make -j2 release`) |
+| `make power-sources` | writes the sign-off feed points of both configurations from the chip's strap pitch |
 | `make checks` | the project's own checks on the routed database: four-state netlist run, scan shift through every chain, clock trees, hold-buffer share, utilization and the stepping B counts |
 | `python3 model/check_model.py` | self-test of the reference model |
 | `python3 model/make_cases.py` | writes the bench cases again |
