@@ -34,7 +34,7 @@ For a received word with bits b_p and locators X_p, the syndromes are S_j = sum 
 Decoding rule
 -------------
 
-A decoder is given a received word and a set R of erased positions with rho = |R| elements. If rho is greater than 5, the word is decoded with no erasures (R is taken as empty). The decoder looks for an error pattern e such that:
+A decoder is given a received word and a set R of rho erased positions. If rho is greater than 5, the word is decoded with no erasures (R is taken as empty). The decoder looks for an error pattern e such that:
 
 - every bit of e outside R is 1 at exactly nu positions, with 2 nu + rho at most 5,
 - the received word plus e has all syndromes zero.

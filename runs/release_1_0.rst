@@ -41,14 +41,14 @@ Figures
 figure                                     third full pass       release, A            stepping B            release, B
 =========================================  ====================  ====================  ====================  ====================
 setup, func, slow                          +0.172 ns             +0.172 ns             +0.126 ns             +0.126 ns
-hold, worse corner and mode                +0.052 ns             +0.052 ns              +0.056 ns             +0.056 ns
-power at the workload                      72.09 mW              72.09 mW             72.15 mW              72.15 mW
+hold, worse corner and mode                +0.052 ns             +0.052 ns             +0.056 ns             +0.056 ns
+power at the workload                      72.09 mW              72.09 mW              72.15 mW              72.15 mW
 IR drop, VDD and VSS                       0.354%, 0.494%        0.354%, 0.494%        0.353%, 0.493%        0.353%, 0.493%
 touched instances, sign-off count          ..                    ..                    ..                    990 of 1,681
 hold buffers in cell area (own check)      3.33%                 3.33%                 3.31%                 3.31%
 =========================================  ====================  ====================  ====================  ====================
 
-The sign-off feed points are now written by ``scripts/power_sources.py``, which gave the easternmost ``VSS`` strap (x = 1,932.56 um) the 12 points that the typed lists had missed since the trial floorplan. The worst ``VSS`` drop did not move, because it lies below ``ef1`` and is not fed from that strap.
+The sign-off feed points are now written by ``scripts/power_sources.py``, which gave the easternmost ``VSS`` strap (x = 1,932.56 um) the 12 points that the typed lists had missed since the trial floorplan. The worst ``VSS`` drop, at the east core edge below ``ef1``, did not move (5.92 mV before and after).
 
 Timing models
 -------------
