@@ -94,4 +94,4 @@ VDD      1%           0.354% (4.24 mV)     0.353% (4.24 mV)
 VSS      1%           0.494% (5.92 mV)     0.493% (5.91 mV)
 =======  ===========  ===================  ===================
 
-The figures are the release 1.0 sign-off runs' static drop at the bench workload, 72 mW (60 mA), of which the macros take 11.3 mW. The worst ``VDD`` drop lies at the west core edge, where the rails run on 20 um beyond the first ``VDD`` strap, and the worst ``VSS`` drop at the east core edge below ``ef1``.
+The figures are the release 1.0 sign-off runs' static drop at the bench workload, 72 mW (60 mA), of which the macros take 11.3 mW. The worst drops lie on the Metal1 rails along a macro's halo edge, which get no via stack over the macro's width and are fed from its ends (``VDD`` above ``fs4``, ``VSS`` below ``ef1``, up to 730 um from the nearest stack).

@@ -264,7 +264,7 @@ rail to strap via stack                 Each stack serves 60 um of rail, 5.5 uA 
 Metal5 macro straps, 2 um at 20 um      2 mA/um allows 4 mA a strap, four times a macro's average current of 0.94 mA, and each macro has seven straps of each net across its height.
 ======================================  ==============================================================================================================
 
-The drop therefore gathers where a rail has no strap of its net beyond it, between the outermost straps and the core edge, and round the macros, whose current enters through their own grids. The measured figures are in the integration notes.
+The drop therefore gathers on the rails along the macros' halo edges, which get no via stack over a macro's width and are fed from its ends, up to 730 um away. The measured figures are in the integration notes.
 
 Timing budgets
 --------------

@@ -48,7 +48,7 @@ touched instances, sign-off count          ..                    ..             
 hold buffers in cell area (own check)      3.33%                 3.33%                 3.31%                 3.31%
 =========================================  ====================  ====================  ====================  ====================
 
-The sign-off feed points are now written by ``scripts/power_sources.py``, which gave the easternmost ``VSS`` strap (x = 1,932.56 um) the 12 points that the typed lists had missed since the trial floorplan. The worst ``VSS`` drop, at the east core edge below ``ef1``, did not move (5.92 mV before and after).
+The sign-off feed points are now written by ``scripts/power_sources.py``, which gave the easternmost ``VSS`` strap (x = 1,932.56 um) the 12 points that the typed lists had missed since the trial floorplan. The worst ``VSS`` drop did not move (5.92 mV). It lies on the rail at y = 506.52 um along the bottom of ``ef1``'s halo, whose last via stack is at x = 1,212.56 um, so the rail is fed from about 730 um away and none of the new points reach it. The worst ``VDD`` drop is of the same kind, on the rail along the top of ``fs4``'s halo. Both stay under half of the block's 1% share. Via stacks on those rails would need a change of the power grid, and so a new layout, and were left for a later release.
 
 Timing models
 -------------
