@@ -10,7 +10,7 @@ Release 1.0 is signed off. Both steppings were built at `THREADS=8` in a clean c
 
 Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 927 of stepping A's 56,066 instances (1.65%, against 3%), and its sign-off holds the frozen check's count of added, resized and moved cells (990) to 3% of stepping A's placed instances by a goal. The sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline. `make views-b` writes its own hand-off views.
 
-Open after release 1.0: gate-level simulation with delays, DRC inside the kit's SRAMs (black boxes to sign-off), the kit's density rules (the block has no fill), and a chip-level timing run on the views.
+Open after release 1.0: gate-level simulation with delays, DRC inside the kit's SRAMs (black boxes to sign-off), the kit's density rules (the block has no fill), and a chip-level timing run on the views. The Metal1 rails along the macros' halo edges have no via stack over the macros and carry the worst static drop (0.494%, within the block's 1%). Stacks there need a new power grid and layout, which were left for a later release.
 
 The RTL was frozen at commit e3fd1b4. One later change, commit a48a3c3, came from the second pass's setup report and is recorded in `runs/README.rst`.
 
