@@ -34,6 +34,15 @@ The clone had no locked limits beside it, so the first run's ``lock`` check comp
 
 Both runs report ``release`` true and nothing open or not run. With ``--release`` the drc check leaves out the kit's extra rules on a block of over 10,000 cells. Those rules ran in the two ``make signoff`` runs on the same GDS files and found nothing.
 
+The whole release was then run again as one command, ``make -j2 release THREADS=8``, in the same clone brought forward to commit 10e47e7 with the locked limits beside it. It ran in 81 minutes and every step passed, with the stages up to date::
+
+  SIGNOFF PASS delavan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS delavan_b: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS delavan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS delavan_b: 31 passed; not applicable: rebuilt, levels, faults
+
+The first two lines are ``make signoff`` (lock and record passing in both, the kit's extra DRC rules clean), and the last two the release runs. The own checks of both steppings exited 0 again, and the figures below are equal in all the runs.
+
 Figures
 -------
 

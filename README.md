@@ -6,7 +6,7 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 ## Status
 
-Release 1.0 is signed off. Both steppings were built at `THREADS=8` in a clean clone with an empty build folder, the layout stages at commit 6d5bc8e and `make signoff` and the views at commit 1cbf5ff, which changed no stage input. The release runs of both steppings (`signoff run --release`), at commit 7187449, end in SIGNOFF PASS with nothing open. `runs/release_1_0.rst` records the run, the views written and what was not run. The layouts are those of the third full pass (stepping A, RTL a48a3c3, flow 471528f) and of stepping B, so the figures below come from `runs/third_full_pass.rst` and `runs/stepping_b.rst` and were reproduced exactly by the release. The block is one flat level, so its flat timing is its sign-off timing.
+Release 1.0 is signed off. Both steppings were built at `THREADS=8` in a clean clone with an empty build folder, the layout stages at commit 6d5bc8e and `make signoff` and the views at commit 1cbf5ff, which changed no stage input. The release runs of both steppings (`signoff run --release`), at commit 7187449, end in SIGNOFF PASS with nothing open, and `make -j2 release THREADS=8` repeated the whole sequence at commit 10e47e7 in 81 minutes with every step passing. `runs/release_1_0.rst` records the run, the views written and what was not run. The layouts are those of the third full pass (stepping A, RTL a48a3c3, flow 471528f) and of stepping B, so the figures below come from `runs/third_full_pass.rst` and `runs/stepping_b.rst` and were reproduced exactly by the release. The block is one flat level, so its flat timing is its sign-off timing.
 
 Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 927 of stepping A's 56,066 instances (1.65%, against 3%), and its sign-off holds the frozen check's count of added, resized and moved cells (990) to 3% of stepping A's placed instances by a goal. The sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline. `make views-b` writes its own hand-off views.
 
