@@ -109,3 +109,42 @@ A second review of the plan, by reading, gave four more cases. Each held for the
      - moderate
      - ``bist_sel`` code 10 loads a 32-bit write-mask register, and codes 11 and 12 write ``ef0`` and ``ef1`` through port A.
      - run ``bist``
+
+The mutant run of release 1.0 left seven survivors. Each was worked through the RTL and the specification to find what it changes at the ports or at a register that the interface document specifies. One changed the frame schedule and is now caught. The other six change nothing that the specification defines, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 32 32
+
+   * - item
+     - mutant
+     - what it changes
+     - answered by
+   * - DR-18
+     - 110: ``last_sweep && !next_loaded`` inverted in the condition that loads the next frame's locator during a sweep (``frame_control``)
+     - The next frame's locator is no longer loaded during this frame's last sweep, so the next sweep 1 starts from idle, 6 cycles late. Decoding stays correct, but the frame schedule requires sweep 1 to follow the last sweep without a gap.
+     - Killed. Run ``workload`` now checks the spacing of the one-cycle ``in_ready`` stalls that every write-back makes on a stream at full rate. Joined sweeps are 5 cycles apart, and the mutant gives 11.
+   * - DR-19
+     - 22: ``~arrival_write`` stuck at 1 in ``arrival_empty`` (``erasure_store``)
+     - A frame counts as arrived one cycle early, while its last arrival correction is still on its way to the macro. The macro is written at the second edge after ``arrival_write``, and the frame's first flag read reaches the macro no earlier than the ninth, after idle, locator load, two settling cycles and the first two issue stages. The test grant also reads ``arrival_empty``, but only with every slot empty, when no arrival write is pending.
+     - Answered. The port timing moves by at most one cycle where arrival is the last event, and the specification fixes no such latency.
+   * - DR-20
+     - 91: ``fs6.b_enable`` has no reset (``sram_2p_256x16``)
+     - A port B write that was launched when ``rst_core_n`` falls still reaches ``fs6``, and at power-up the register starts unknown until the first edge. Every word that a frame reads from a bank is written by that frame's own data beats after its header.
+     - Answered. The interface document leaves the macros' contents after a core reset unspecified, and the bench's memory model checks test reads only of words written since.
+   * - DR-21
+     - 98 and 99: a frame header no longer clears its slot's ``slot_corrected`` (98) or ``slot_failed_columns`` (99) (``erasure_store``)
+     - The status word is latched while the output unit is idle and only once ``decoded`` is set for the slot. For a decoded frame ``decoded`` comes from ``sweep_done``, four cycles after the frame's last ``record_valid`` has written ``slot_corrected`` and two after ``status_valid`` has written ``slot_failed_columns``. A bypass frame's status word is 0x8000_0000 and reads neither field. A frame dropped by a reset sends no status word.
+     - Answered. Every path to the status word writes both fields after the header, so the clear is never read.
+   * - DR-22
+     - 105: ``test_select == 4'(bank)`` stuck at 1 for ``fs7`` (``delavan``)
+     - Every test read also reads ``fs7`` at the same address and reloads its capture register. Test reads run only with every slot empty and never with a test write. The test return takes a bank's data four edges after a read of that bank, and the sweep and output reads take it exactly three cycles after their own read.
+     - Answered. No output reads the capture register between those returns, so the extra read is not visible.
+   * - DR-23
+     - 107: ``drained`` stuck at 1 where sweep 2 starts (``frame_control``)
+     - Sweep 2 could start before the correction queue is empty. The queue takes at most one entry a cycle and pops whenever it holds one, so it never holds more than one. ``solve_done`` rises only after the last correction is taken, and the queue and its drain register are empty two cycles later. ``locator_ok`` is first true three cycles after ``solve_done``, once the locator load has settled.
+     - Answered. ``drained`` is always true when the sweep can start, so the queue rule of the interface document still holds.
+   * - DR-24
+     - The frame schedule gives 592 cycles at four lanes, and DR-2 quotes the same budget.
+     - The frames of DR-2 itself, with 65 correction writes, take 615 cycles each at full rate, since the queue is still draining after the last row.
+     - The specification now states both figures. Both are inside the 640-cycle slot, so nothing else changes.

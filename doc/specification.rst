@@ -211,7 +211,7 @@ sweep 2                                                  256
 total                                                    592 at 4 lanes, 636 at 2, 576 at 8
 =======================================================  =======================================
 
-The frame slot is 640 cycles, so the block keeps up with a source at line rate with every lane count from 2 to 8. Consecutive sweeps start at least 257 cycles apart, because the row solver's ``sweep_start`` falls in the cycle between the last column of one sweep and the first of the next. The bench measures 585 cycles a frame at four lanes (run ``workload``). The next frame arrives during this frame's decoding. It needs 257 beats and gets three cycles in four on the write port while a sweep writes back, so it is complete after about 345 cycles. Each extra iteration adds a row solve and a sweep, and a frame with a limit above 2 holds the decoder for that much longer.
+The table holds for frames whose row solve writes at most about one correction a row, as in run ``workload``. When every row takes two corrections and one erased column (65 writes, the frames of run ``dr2``), the queue is still draining after the last row, and such frames take 615 cycles each at full rate, 30 more than those of run ``workload`` (release 1.0.1 record). The frame slot is 640 cycles, so the block keeps up with a source at line rate with every lane count from 2 to 8. Consecutive sweeps start at least 257 cycles apart, because the row solver's ``sweep_start`` falls in the cycle between the last column of one sweep and the first of the next. The bench measures 585 cycles a frame at four lanes (run ``workload``). The next frame arrives during this frame's decoding. It needs 257 beats and gets three cycles in four on the write port while a sweep writes back, so it is complete after about 345 cycles. Each extra iteration adds a row solve and a sweep, and a frame with a limit above 2 holds the decoder for that much longer. On a stream at full rate every write-back stalls ``in_ready`` for one cycle, four cycles apart during a sweep. A sweep that follows the previous frame's last sweep without a gap moves the next stall by one cycle, and a row solve moves it by at least 48.
 
 Clocks, resets and test
 -----------------------

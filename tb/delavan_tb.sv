@@ -20,6 +20,8 @@ module delavan_tb;
   localparam int BIST_READY_LIMIT = 20000;
   localparam int RACE_FRAMES = 7;
   localparam int READ_QUEUE = 64;
+  localparam longint SWEEP_STALL_SPACING = 4;
+  localparam longint ROW_SOLVE_MIN = 48;
   localparam real OUT_PERIOD = 8.0;
   localparam real OUT_PHASE = 1.37;
 
@@ -98,6 +100,7 @@ module delavan_tb;
   bit    measure_figure = 1'b0;
   string figure_name = "";
   longint cycle_limit = 0;
+  bit    schedule_check = 1'b0;
 
   // case files
   logic [35:0] in_lines [IN_DEPTH];
@@ -151,6 +154,11 @@ module delavan_tb;
   string  clear_cause = "";
   int     bist_exits_served = 0;
   bit     block_full_reported = 1'b0;
+  bit [2:0] ready_history = '0;
+  bit [2:0] valid_history = '0;
+  longint stall_last = -1;
+  int     stalls_seen = 0;
+  int     sweep_joins = 0;
 
   // memory test model
   logic [31:0] shadow_data [10][256];
@@ -271,6 +279,7 @@ module delavan_tb;
     end
 
     if (transfer) accept_beat();
+    if (schedule_check) schedule_step();
     if (in_valid && !transfer) input_stall++;
     else input_stall = 0;
     if (input_stall > input_stall_max) input_stall_max = input_stall;
@@ -290,6 +299,24 @@ module delavan_tb;
       in_ready_seen = 1'b0;
       bist_ready_seen = 1'b0;
     end
+  endtask
+
+  // a write-back stall on a stream at full rate drops in_ready for one cycle, once every four
+  // columns of a sweep, and a sweep that follows the last one without a gap moves the next stall
+  // by one cycle; any other spacing below a row solve is a gap in the frame schedule
+  task automatic schedule_step();
+    longint spacing;
+    ready_history = {ready_history[1:0], in_ready_seen};
+    valid_history = {valid_history[1:0], in_valid};
+    if (!rst_core_n || valid_history != 3'b111 || ready_history != 3'b101) return;
+    stalls_seen++;
+    if (stall_last >= 0) begin
+      spacing = core_cycle - 1 - stall_last;
+      if (spacing == SWEEP_STALL_SPACING + 1) sweep_joins++;
+      else if (spacing > SWEEP_STALL_SPACING + 1 && spacing < ROW_SOLVE_MIN)
+        core_error($sformatf("write-back stalls %0d cycles apart, a gap between sweeps", spacing));
+    end
+    stall_last = core_cycle - 1;
   endtask
 
   task automatic assert_core_reset(input int cycles);
@@ -1011,6 +1038,11 @@ module delavan_tb;
       main_error($sformatf("only %0d test reads checked", bist_reads_checked));
     $display("frames: %0d accepted, %0d checked, %0d dropped; longest input stall %0d cycles", accepted_total,
              frames_checked, frames_dropped, input_stall_max);
+    if (schedule_check) begin
+      $display("schedule: %0d write-back stalls, %0d sweeps joined to the one before", stalls_seen, sweep_joins);
+      if (sweep_joins < frame_total / 2)
+        main_error($sformatf("only %0d of %0d frames started their sweep 1 without a gap", sweep_joins, frame_total));
+    end
 
     if (measure_figure) begin
       if (frame_total < 6 || frame_done_cycle[4] < 0 || frame_done_cycle[frame_total - 1] < 0) begin
@@ -1055,6 +1087,7 @@ module delavan_tb;
     case (test_name)
       "workload": begin
         measure_figure = 1'b1;
+        schedule_check = 1'b1;
         figure_name = "frame_cycles";
       end
       "linerate": begin
