@@ -122,16 +122,18 @@ signoff: gds gds-b
 	$(MAKE) --no-print-directory -k checks-b || status=1; \
 	exit $$status
 
-# a release: both sign-offs, the views of both steppings, then each sign-off against the release bars
-# (make -j2 writes the views while sign-off runs)
+# a release: both sign-offs, the views of both steppings, each sign-off against the release bars,
+# then the views read back against the flat block (make -j2 writes the views while sign-off runs)
 .PHONY: release release-a release-b
 release: release-a release-b
 
 release-a: signoff views
 	signoff run signoff/$(DESIGN).toml --release --out build/signoff/$(DESIGN)_release -j $(THREADS)
+	@$(MAKE) --no-print-directory readback
 
 release-b: signoff views-b
 	signoff run signoff/$(DESIGN)_b.toml --release --out build/signoff/$(DESIGN)_b_release -j $(THREADS)
+	@$(MAKE) --no-print-directory readback-b
 
 ci-place: global-place
 	@$(MAKE) --no-print-directory check-constraints ODB=$(BUILD)/3_1_gplace.odb
@@ -203,5 +205,6 @@ ci-xprop: synth
 
 include scripts/checks.mk
 include eco/stepping_b/stepping_b.mk
+include scripts/readback/readback.mk
 
 ci-floorplan-negative: check-floorplan-negative

@@ -20,7 +20,7 @@ constraints         ``delavan_func.sdc``, ``delavan_shift.sdc``
 clock latency       ``delavan_slow_clock_latency.rpt`` and the same for ``typ`` and ``fast``
 ==================  ============================================================================
 
-Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip level. The timing models are written from the function mode's clocks, case analysis and exceptions, without the block's test drivers and loads (``set_driving_cell`` and ``set_load``), because the model would otherwise carry that driver and load in every arc. The chip's own driver and load then apply at each pin. Input arcs are setup and hold times for a sharp edge at the pin, and output arcs are indexed by the load at the pin. The SDC views are the block's full constraints, test drivers and loads included.
+Each Liberty view is written in a session with only its own corner loaded, because with several corners loaded the fast view takes the slow clock-to-output and hides hold misses at the chip level. The timing models are written from the function mode's clocks, case analysis and exceptions, without the block's test drivers and loads (``set_driving_cell`` and ``set_load``), because the model would otherwise carry that driver and load in every arc. The chip's own driver and load then apply at each pin. Input arcs are setup and hold tables over the transition at the pin, from a sharp edge to 1.2 ns, and carry the block's 5% on-chip variation on its own data and clock paths. Output arcs are indexed by the load at the pin and carry no derate, so the chip derates them as it derates its own cells and sets no ``-cell_check`` derate on the block. The SDC views are the block's full constraints, test drivers and loads included.
 
 The abstract gives each signal pin the antenna figures of the cells on its net inside the block, written by ``flow/scripts/abstract_antenna.tcl`` from the database. Inputs carry ``ANTENNAGATEAREA`` (0.109 um\ :sup:`2` where a hold delay cell takes the pin, 0.315 um\ :sup:`2` where a port buffer does, 0.725 um\ :sup:`2` on ``clk_out`` and 1.451 um\ :sup:`2` on ``clk_core``), and outputs carry ``ANTENNADIFFAREA`` of their sg13g2_buf_4 driver (1.414 um\ :sup:`2`). No diode is placed at the pins, so the chip's router protects its own nets into the block from these figures. The block's own wire on each port net is not given as partial metal area.
 
@@ -60,6 +60,24 @@ clk_out    typical   0.507 to 0.633    0.502 to 0.622    0.126, 0.120      67 fF
 clk_out    fast      0.349 to 0.433    0.346 to 0.425    0.084, 0.079      60 fF
 =========  ========  ================  ================  ================  ================
 
+Views read back
+---------------
+
+``make readback`` and ``make readback-b`` read each stepping's views back into a chip-level timing run and compare them with the flat block, at the slow and the fast corner. A small chip netlist instantiates the block and gives every signal bit a chip register of its own (sg13g2_dfrbpq_1), one launching each input and one capturing each output, clocked from the chip's ``clk_core`` and ``clk_out`` ports. ``scan_en`` and ``scan_mode`` are held low. The chip registers sit at the port budgets above through an ideal clock latency, counted from the middle of the insertion range in the Liberty view, with the specification's uncertainty and 5% derate. OpenSTA times this chip side twice, once with the Liberty view as a black box and once with the block's netlist and parasitics in its place. The LEF, the Liberty views and the netlist must also agree on every pin's name, direction and bus width.
+
+Every port must agree within 20 ps in setup and in hold. The limit is under half of the block's smallest hold slack at sign-off (52 ps), so a hold miss at the chip cannot hide in the model. The largest differences with the current views are below, black box minus flat, from the reports ``build/readback/readback.rpt`` and ``build/readback_b/readback.rpt``.
+
+=========  ========  ==================  ==================
+stepping   corner    setup (ps)          hold (ps)
+=========  ========  ==================  ==================
+A          slow      -3.4                +3.4
+A          fast      -1.2                +1.2
+B          slow      -3.0                +3.0
+B          fast      -1.3                +1.8
+=========  ========  ==================  ==================
+
+The chip registers in these runs put edges of about 40 to 125 ps on the block's pins at the slow corner, and 15 to 45 ps at the fast corner. Slower edges, up to the 1.2 ns of the check tables, are interpolated in the tables but were not read back. The clock pins see a sharp edge in both runs, as in the insertion table above. OpenSTA does not add the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` figures to the clock arrival, and the check and clock-to-output arcs already contain the block's insertion delay.
+
 Scan test
 ---------
 
@@ -79,6 +97,8 @@ chain    input         output          clock     scan cells
 =======  ============  ==============  ========  ==========================================
 
 The chains shift with ``scan_mode`` and ``scan_en`` high and both resets (``rst_core_n``, ``rst_out_n``) held high, at up to 25 MHz on each clock, with 40% of the period for the tester's input and output delays. ``scan_mode`` holds the clock gates open and makes the reset synchronizers transparent. The block is timed in function (``scan_mode`` and ``scan_en`` low) and in shift. Capture with ``scan_mode`` high and ``scan_en`` low is not a timed mode of the block.
+
+The timing views model the function mode only, and the chip needs no shift-mode models. Each chain runs from its own ``scan_in`` pin to its own ``scan_out`` pin at 25 MHz at most, and 40% of the period belongs to the tester's input and output delays. The block's share of every shift path was signed off against these budgets in shift mode, so the chip only has to bring the tester's data and ``scan_en`` to the pins, and ``scan_out`` to the tester, within the budgets counted from the mean clock arrival of the insertion table. That takes the chip's own delays and no arc of the block. A chip that joins the chains of two instances, or puts its own registers on the scan ports, needs shift-mode models, which ``flow/scripts/views.tcl`` does not write.
 
 Power
 -----
