@@ -148,3 +148,20 @@ The mutant run of release 1.0 left seven survivors. Each was worked through the 
      - The frame schedule gives 592 cycles at four lanes, and DR-2 quotes the same budget.
      - The frames of DR-2 itself, with 65 correction writes, take 615 cycles each at full rate, since the queue is still draining after the last row.
      - The specification now states both figures. Both are inside the 640-cycle slot, so nothing else changes.
+
+The first gate-level runs with delays gave one more case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - While the FIFO is empty, the output register loads the slot at the read pointer on every ``clk_out`` edge, and the core may be writing that slot at the same time. The register then takes a changing word, which breaks its setup time (62 ps short at the slow corner) and can leave ``out_data`` metastable while ``out_valid`` is low.
+     - moderate
+     - The output register loads only when a written slot is available, so ``out_data`` holds the last beat while ``out_valid`` is low.
+     - every bench run now fails when ``out_data`` changes with ``out_valid`` low, and the gate-level runs with delays check the register's timing

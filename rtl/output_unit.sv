@@ -354,8 +354,10 @@ module output_unit
     else if (take) {out_first, out_last} <= available ? fifo_memory[read_pointer[2:0]][33:32] : 2'b00;
   end
 
+  // the slot at the read pointer of an empty FIFO may be written by the core at any time, so the
+  // beat register loads only a slot that the synchronized write pointer shows to be written
   always_ff @(posedge clk_out) begin
-    if (take) out_data <= fifo_memory[read_pointer[2:0]][31:0];
+    if (take && available) out_data <= fifo_memory[read_pointer[2:0]][31:0];
   end
 
 endmodule
