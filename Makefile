@@ -206,5 +206,6 @@ ci-xprop: synth
 include scripts/checks.mk
 include eco/stepping_b/stepping_b.mk
 include scripts/readback/readback.mk
+include scripts/gatesim_sdf/gatesim_sdf.mk
 
 ci-floorplan-negative: check-floorplan-negative

@@ -90,6 +90,8 @@ module delavan_tb;
   string test_name = "";
   real   core_period = 7.1428;
   int    seed = 1;
+  real   core_lead = 0.0;
+  real   out_lead = 0.0;
   int    pacing = PACE_FULL;
   bit    out_random_stalls = 1'b0;
   bit    out_long_stalls = 1'b0;
@@ -224,8 +226,12 @@ module delavan_tb;
     if (out_errors <= 20) $display("error: %t: %s", $realtime, text);
   endtask
 
+  // with cell delays the registers see each clock a tree's insertion after the pin, and the port
+  // budgets count from there, so a run on a delayed netlist moves the bench's own edges by as much
+
   // bist_* change only at falling edges and are read here, half a cycle later
   always @(posedge clk_core) begin
+    if (core_lead > 0.0) #(core_lead);
     core_cycle = core_cycle + 1;
     request_sel = bist_sel;
     request_addr = bist_addr;
@@ -247,6 +253,7 @@ module delavan_tb;
   end
 
   always @(posedge clk_out) begin
+    if (out_lead > 0.0) #(out_lead);
     out_cycle = out_cycle + 1;
     out_edge_core_cycle = core_cycle;
     if (core_reset_count != core_resets_seen) begin
@@ -257,7 +264,10 @@ module delavan_tb;
     end
   end
 
-  always @(negedge clk_core) core_step();
+  always @(negedge clk_core) begin
+    if (core_lead > 0.0) #(core_lead);
+    core_step();
+  end
 
   task automatic core_step();
     bit transfer;
@@ -529,7 +539,10 @@ module delavan_tb;
     end
   endtask
 
-  always @(negedge clk_out) out_step();
+  always @(negedge clk_out) begin
+    if (out_lead > 0.0) #(out_lead);
+    out_step();
+  end
 
   task automatic out_step();
     bit transfer;
@@ -636,7 +649,7 @@ module delavan_tb;
   task automatic out_checks();
     bit exempt;
     if ($isunknown(out_valid)) out_error("out_valid is unknown");
-    if (out_valid === 1'b1 && $isunknown({out_data, out_first, out_last}))
+    if (out_valid === 1'b1 && ($isunknown(out_data) || $isunknown(out_first) || $isunknown(out_last)))
       out_error("out_data, out_first or out_last unknown while out_valid is high");
     if (!rst_out_n && out_valid !== 1'b0) out_error("out_valid high while rst_out_n is asserted");
     if (!rst_core_n && core_reset_edges >= 4 && out_valid !== 1'b0)
@@ -1084,36 +1097,40 @@ module delavan_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.1428;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("core_lead_ns=%f", core_lead)) core_lead = 0.0;
+    if (!$value$plusargs("out_lead_ns=%f", out_lead)) out_lead = 0.0;
     void'($urandom(seed));
     for (int f = 0; f < MAX_FRAMES; f++) frame_done_cycle[f] = -1;
 
-    case (test_name)
-      "workload": begin
-        measure_figure = 1'b1;
-        schedule_check = 1'b1;
-        figure_name = "frame_cycles";
-      end
-      "linerate": begin
-        pacing = PACE_LINE;
-        measure_figure = 1'b1;
-        figure_name = "linerate_frame_cycles";
-      end
-      "limits", "config": ;
-      "erasures": pacing = PACE_RANDOM;
-      "dr2", "heavy": begin
-        pacing = PACE_RANDOM;
-        out_random_stalls = 1'b1;
-      end
-      "core_reset": core_reset_test = 1'b1;
-      "out_reset": out_reset_test = 1'b1;
-      "backpressure": begin
-        out_random_stalls = 1'b1;
-        out_long_stalls = 1'b1;
-      end
-      "bist": bist_test = 1'b1;
-      "solve": out_slow = 1'b1;
-      default: main_error($sformatf("unknown test %s", test_name));
-    endcase
+    // an if chain, since Icarus takes the first item of a case on strings
+    if (test_name == "workload") begin
+      measure_figure = 1'b1;
+      schedule_check = 1'b1;
+      figure_name = "frame_cycles";
+    end else if (test_name == "linerate") begin
+      pacing = PACE_LINE;
+      measure_figure = 1'b1;
+      figure_name = "linerate_frame_cycles";
+    end else if (test_name == "limits" || test_name == "config") begin
+    end else if (test_name == "erasures") begin
+      pacing = PACE_RANDOM;
+    end else if (test_name == "dr2" || test_name == "heavy") begin
+      pacing = PACE_RANDOM;
+      out_random_stalls = 1'b1;
+    end else if (test_name == "core_reset") begin
+      core_reset_test = 1'b1;
+    end else if (test_name == "out_reset") begin
+      out_reset_test = 1'b1;
+    end else if (test_name == "backpressure") begin
+      out_random_stalls = 1'b1;
+      out_long_stalls = 1'b1;
+    end else if (test_name == "bist") begin
+      bist_test = 1'b1;
+    end else if (test_name == "solve") begin
+      out_slow = 1'b1;
+    end else begin
+      main_error($sformatf("unknown test %s", test_name));
+    end
 
     load_cases();
     if (main_errors != 0) finish_run();
