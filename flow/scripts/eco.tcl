@@ -45,7 +45,10 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 remove_fillers
 global_route -start_incremental
+# the scan controls are constant under case analysis, which would leave their trees unrepaired
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -match_cell_footprint
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 set_placement_padding -global -left $place_padding -right $place_padding
