@@ -203,12 +203,9 @@ Negative run
 Bench
 -----
 
-The runs use a copy of the bench in ``build/gatesim_sdf*/bench``, which ``gatesim_sdf.py`` writes from ``tb/delavan_tb.sv`` with two changes that Icarus needs:
+These first runs used a copy of the bench, written by the driver from ``tb/delavan_tb.sv`` with two changes that Icarus needs. The test selection ``case (test_name)`` became a chain of ``if (test_name == ...)``, since Icarus takes the first item for any string, and ``$isunknown({out_data, out_first, out_last})`` became three ``$isunknown`` calls, since Icarus reports that concatenation as unknown when all its bits are known. Both changes are now in the bench itself (commit 3a93038), and the driver runs it unchanged.
 
-- The test selection ``case (test_name)`` becomes a chain of ``if (test_name == ...)``. Icarus takes the first item for any string, so every test would otherwise run with the ``workload`` settings.
-- ``$isunknown({out_data, out_first, out_last})`` becomes three ``$isunknown`` calls joined by ``||``. Icarus reports the concatenation as unknown when all its bits are known.
-
-To sample as the specification counts, the bench would also need its clock pins to lead the edges on which it drives and samples by the mean clock arrival, given for example as ``+clock_lead_ns``. It has no such setting yet, and ``backpressure`` and ``bist`` would need fewer or shorter long stalls and test passes to reach a verdict in a short run.
+The bench now also takes ``+core_lead_ns`` and ``+out_lead_ns``, which move its own edges, on which it drives and samples, behind the clock pins by the mean clock arrival at the registers. The driver reads that arrival from the stepping's clock latency report of each corner (2.202 ns and 0.899 ns at slow, 0.930 ns and 0.391 ns at fast, for stepping A of release 1.0). The runs above had no lead. ``backpressure`` and ``bist`` still need their full length to reach a verdict.
 
 Not run or not checked
 ----------------------
