@@ -86,6 +86,8 @@ def write_delays(source, target, pick):
 
 CHECK = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL) (\(COND (\w+) )?\((posedge|negedge) ([\w\[\]]+)\)\)?"
                    r" (\(COND (\w+) )?\((posedge|negedge) ([\w\[\]]+)\)\)? \(([-\d.]+)::([-\d.]+)\)\)\s*$")
+# a check on a data pin without an edge holds for both edges
+BARE_CHECK = re.compile(r"^\s*\((SETUP|HOLD|RECOVERY|REMOVAL) ([\w\[\]]+) \((posedge) ([\w\[\]]+)\) \(([-\d.]+)::([-\d.]+)\)\)\s*$")
 WIDTH = re.compile(r"^\s*\(WIDTH \((posedge|negedge) ([\w\[\]]+)\) \(([-\d.]+)::([-\d.]+)\)\)\s*$")
 
 
@@ -119,6 +121,16 @@ def read_checks(path, pick):
                     side = "setup" if kind in ("SETUP", "RECOVERY") else "hold"
                     window = cell["windows"].setdefault((data, clock, data_cond, family), {})
                     window.setdefault(edge, {})[side] = value
+                    continue
+                match = BARE_CHECK.match(line)
+                if match:
+                    kind, data, _, clock = match.groups()[:4]
+                    value = float(match.groups()[4 + index])
+                    family = "reset" if kind in ("RECOVERY", "REMOVAL") else "data"
+                    side = "setup" if kind in ("SETUP", "RECOVERY") else "hold"
+                    window = cell["windows"].setdefault((data, clock, None, family), {})
+                    for edge in ("posedge", "negedge"):
+                        window.setdefault(edge, {}).setdefault(side, value)
                     continue
                 match = WIDTH.match(line)
                 if match:
