@@ -76,6 +76,26 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 0 (router and KLayout deck)
      - 903,602 (A), 911,340 (B) routed
      - ``release_1_0.rst``
+   * - views read back
+     - 3f02bf7
+     - release 1.0 layouts, views of both steppings in chip-level timing against the flat block, slow and fast
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ``readback.rst``
+   * - release 1.0.1 rebuild
+     - ba0ad7a (RTL f2f40b2)
+     - both steppings rebuilt from a clean clone, whole sign-off run of each, not signed off
+     - +0.024 (A), +0.291 (B)
+     - 0
+     - +0.062 (A), +0.041 (B)
+     - 0
+     - 1 M1.e marker in each (KLayout deck)
+     - 904,466 (A), 911,490 (B) routed
+     - ``release_1_0_1.rst``
 
 RTL freeze
 ----------

@@ -10,7 +10,9 @@ Release 1.0 is signed off. Both steppings were built at `THREADS=8` in a clean c
 
 Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 927 of stepping A's 56,066 instances (1.65%, against 3%), and its sign-off holds the frozen check's count of added, resized and moved cells (990) to 3% of stepping A's placed instances by a goal. The sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline. `make views-b` writes its own hand-off views.
 
-Open after release 1.0: gate-level simulation with delays, DRC inside the kit's SRAMs (black boxes to sign-off), the kit's density rules (the block has no fill), and a chip-level timing run on the views. The Metal1 rails along the macros' halo edges have no via stack over the macros and carry the worst static drop (0.494%, within the block's 1%). Stacks there need a new power grid and layout, which were left for a later release.
+Release 1.0.1 is in progress and not signed off (`runs/release_1_0_1.rst`). The bench now checks that each frame's sweep 1 follows the last sweep without a gap, which kills mutant 110; the six other survivors of release 1.0 are answered in the review table (DR-18 to DR-23), and the mutant figures are 96.7% and 75%. `make readback` and `make readback-b` read the views back into chip-level timing against the flat block, and the input checks of the timing models are now tables over the pin transition, within 3.4 ps of flat timing (`runs/readback.rst`). `make gatesim-sdf` and `make gatesim-sdf-b` run the bench on the routed netlists with their delays and the project's own timing checks (`runs/gatesim_sdf.rst`). Those runs found the output register taking a changing FIFO slot, so the RTL changed at commit f2f40b2 (DR-25) and the layouts of release 1.0 no longer hold the RTL of main. Both steppings were rebuilt at commit ba0ad7a, and sign-off passes every check but one Metal1 spacing marker (M1.e) in each stepping. The figures in the table below are those of release 1.0.
+
+Open: the M1.e marker of the rebuild, the release runs, views and own checks of the rebuilt steppings, unknown values at registers that load storage without reset (counted as failures by the gate-level runs), setup misses at an asynchronous core-reset assertion in the gate-level runs, DRC inside the kit's SRAMs (black boxes to sign-off) and the kit's density rules (the block has no fill). The Metal1 rails along the macros' halo edges have no via stack over the macros and carry the worst static drop (0.494%, within the block's 1%). Stacks there need a new power grid and layout, which were left for a later release.
 
 The RTL was frozen at commit e3fd1b4. One later change, commit a48a3c3, came from the second pass's setup report and is recorded in `runs/README.rst`.
 
@@ -36,7 +38,7 @@ The design has 36,573 cells after synthesis, 11% over the specification's estima
 | DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | clean | sign-off |
 | cells | about 33,000 | 36,573 after synthesis (11% over) | same netlist and buffers | sign-off `size` |
 | power at the workload | .. | 72.09 mW | 72.15 mW | sign-off `power` |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 70% | same RTL | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 75% (release 1.0.1 bench) | same RTL | sign-off `mutants` |
 | coverage | 90% of lines and branches | 92.3%, 96.7% | same RTL | sign-off `coverage` |
 
 ## Layout of the repository
@@ -70,6 +72,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus V
 | `make views` | stepping A's hand-off views: GDS, LEF with antenna figures, Liberty and SPEF for each corner, netlist, SDC for each mode and clock latency reports |
 | `make views-b` | the same views of stepping B, from its database and constraints |
 | `make release` | `make signoff`, the views of both steppings, then each sign-off run with `--release` (run it as `make -j2 release`) |
+| `make readback`, `make readback-b` | each stepping's views read back in chip-level timing and compared with the flat block at slow and fast |
+| `make gatesim-sdf`, `make gatesim-sdf-b` | the bench on each stepping's routed netlist with SDF delays from sign-off's parasitics, with the project's own timing checks |
 | `make power-sources` | writes the sign-off feed points of both configurations from the chip's strap pitch |
 | `make checks` | the project's own checks on the routed database: four-state netlist run, scan shift through every chain, clock trees, hold-buffer share, utilization and the stepping B counts |
 | `python3 model/check_model.py` | self-test of the reference model |
