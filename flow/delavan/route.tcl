@@ -5,6 +5,8 @@ set tree_hold_margin 0.1
 # global route
 # metal2 and metal3 reserved above the flat figure, since crowding there slows detailed routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal1 kept clear around each macro: with the router's 0.18 um this gives 0.60 um from the macro edge
+set macro_metal1_band 0.42
 set antenna_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 set antenna_iterations 3

@@ -48,6 +48,23 @@ dict for {name macro} [find_macros] {
   }
 }
 puts "$diodes antenna diodes at the macros"
+
+# the macro abstracts block Metal1 over the whole outline, and the router keeps only the minimum
+# spacing (0.18 um) from an obstruction; the macro layouts draw wide Metal1 along their edges, which
+# needs 0.22 um over 1 um of parallel run (M1.e) and 0.60 um beside 10 um width: a Metal1 band
+# around each macro keeps signal wires at least the band plus 0.18 um away
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set band [expr {round($macro_metal1_band * $dbu)}]
+dict for {name macro} [find_macros] {
+  set o [$macro getBBox]
+  set x0 [expr {[$o xMin] - $band}]
+  set x1 [expr {[$o xMax] + $band}]
+  odb::dbObstruction_create $block $metal1 $x0 [expr {[$o yMin] - $band}] $x1 [$o yMin]
+  odb::dbObstruction_create $block $metal1 $x0 [$o yMax] $x1 [expr {[$o yMax] + $band}]
+  odb::dbObstruction_create $block $metal1 $x0 [$o yMin] [$o xMin] [$o yMax]
+  odb::dbObstruction_create $block $metal1 [$o xMax] [$o yMin] $x1 [$o yMax]
+}
+puts "Metal1 bands of $macro_metal1_band um around [dict size [find_macros]] macros"
 global_connect
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
