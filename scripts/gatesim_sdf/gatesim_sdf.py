@@ -28,10 +28,11 @@ RACE_FRAMES = 7
 PICK = {"slow": "max", "fast": "min"}
 
 # frames kept from each case: a count keeps the first frames, a list keeps those frames;
-# the long runs stop at a simulated time, and the runs start longest first
+# every run goes on to the bench's verdict (a stop time may be given as the second item),
+# and the runs start longest first by the estimate in minutes
 RUNS = {
-    "bist": ([0, 1, 2, "race"], 60000, 60),
-    "backpressure": (8, 60000, 60),
+    "bist": ([0, 1, 2, "race"], None, 70),
+    "backpressure": (8, None, 55),
     "core_reset": (10, None, 75),
     "out_reset": (8, None, 60),
     "workload": (6, None, 45),
