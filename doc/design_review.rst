@@ -165,3 +165,20 @@ The first gate-level runs with delays gave one more case.
      - moderate
      - The output register loads only when a written slot is available, so ``out_data`` holds the last beat while ``out_valid`` is low.
      - every bench run now fails when ``out_data`` changes with ``out_valid`` low, and the gate-level runs with delays check the register's timing
+
+The rebuild after DR-25 gave one more case, in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - The macro abstracts block Metal1 over their whole outline, and the router keeps only the minimum spacing of 0.18 um from an obstruction. The macro layouts draw wide Metal1 along their edges, which needs 0.22 um over a parallel run of 1 um (M1.e). The rebuilt stepping A had a Metal1 wire 0.18 um below ``ef1`` over 28 um, which the router passed and the kit's deck flagged.
+     - minor
+     - Global routing puts a Metal1 obstruction 0.42 um wide around each macro, so that signal wires on Metal1 keep at least 0.60 um from the macro edge (``flow/scripts/global_route.tcl``).
+     - sign-off ``drc`` on both steppings

@@ -43,11 +43,38 @@ set eco_slew_margin 20
 set eco_cap_margin 20
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_slew_buffer sg13g2_buf_4
 remove_fillers
 global_route -start_incremental
 # the scan controls are constant under case analysis, which would leave their trees unrepaired
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+# repair_design judges wires by its own estimate (EST-0027), which can pass a long routed wire that the
+# extraction puts over the slew limit; the load pins still over it get a buffer beside their driver
+tee -variable slew_report {report_check_types -max_slew -violators}
+set slew_loads [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    puts "ERROR: slew violator $name is not a pin"
+    exit 1
+  }
+  if {[get_property $pin direction] ne "input"} continue
+  dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net_name pins} $slew_loads {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts "ERROR: net $net_name over the slew limit has no cell driver"
+    exit 1
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $eco_slew_buffer -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buffer -net_name eco_slew_net
+  puts "net $net_name: buffer $eco_slew_buffer beside [get_full_name $driver] for [llength $pins] load pins over the slew limit"
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -match_cell_footprint
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
