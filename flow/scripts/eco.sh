@@ -4,7 +4,7 @@
 set -euo pipefail
 
 build=build/delavan
-rounds=4
+rounds=6
 input=$build/5_2_route.odb
 rm -f $build/5_4_eco_round*.odb $build/5_4_eco_round*.spef
 for round in $(seq 1 $rounds); do

@@ -82,12 +82,17 @@ set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 check_placement -verbose
 
-# new, resized, moved or removed cells have their nets routed again
+# new, resized, moved, removed or pin-swapped cells have their nets routed again
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $state} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+  }
+  # a pin swap changes only which pin a net reaches, so the nets on each pin are compared too
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
   }
