@@ -187,12 +187,17 @@ puts $out $line
 close $out
 if {$touched > $limit} { error "$touched cells touched, over the limit of $limit" }
 
-# new, resized, moved or removed cells have their nets routed again
+# new, resized, moved, removed or pin-swapped cells have their nets routed again
 set touched_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $state} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+  }
+  # a pin swap changes only which pin a net reaches, so the nets on each pin are compared too
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  if {[dict exists $before $name] && [lreplace [dict get $before $name] 3 3] eq $state} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { dict set touched_nets [[$iterm getNet] getName] 1 }
   }
