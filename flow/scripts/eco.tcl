@@ -50,9 +50,15 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
 # repair_design judges wires by its own estimate (EST-0027), which can pass a long routed wire that the
-# extraction puts over the slew limit; the load pins still over it get a buffer beside their driver
-tee -variable slew_report {report_check_types -max_slew -violators}
+# extraction puts over the slew limit; in the last round the load pins still over it get a buffer beside
+# their driver (in every round, these buffers took a rebuild's setup slack from +0.084 to -0.097 ns, since
+# the later rounds' repairs are judged with wire-load estimates on the nets they change)
 set slew_loads [dict create]
+if {$::env(ECO_SLEW_BUFFERS)} {
+  tee -variable slew_report {report_check_types -max_slew -violators}
+} else {
+  set slew_report ""
+}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
   set pin [sta::find_pin $name]
