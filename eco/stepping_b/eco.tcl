@@ -70,7 +70,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $nets]
+  set pins [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set pins [[$iterm getMTerm] getName] [[$iterm getNet] getName] }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $nets $pins]
 }
 
 # changed nets take the placement estimate, and the rest keep their extracted wires
@@ -191,13 +195,22 @@ if {$touched > $limit} { error "$touched cells touched, over the limit of $limit
 set touched_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $state} {
+    # a cell in place keeps its wires, except on a pin that now reaches another net (a pin swap or a buffer)
+    set old_pins [lindex [dict get $before $name] 5]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      if {$net ne $old_net} {
+        foreach changed [list $net $old_net] {
+          if {$changed ne ""} { dict set touched_nets $changed 1 }
+        }
+      }
+    }
+    continue
   }
-  # a pin swap changes only which pin a net reaches, so the nets on each pin are compared too
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-  if {[dict exists $before $name] && [lreplace [dict get $before $name] 3 3] eq $state} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { dict set touched_nets [[$iterm getNet] getName] 1 }
   }
