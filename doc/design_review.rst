@@ -182,3 +182,20 @@ The rebuild after DR-25 gave one more case, in the layout.
      - minor
      - Global routing puts a Metal1 obstruction 0.42 um wide around each macro, so that signal wires on Metal1 keep at least 0.60 um from the macro edge (``flow/scripts/global_route.tcl``).
      - sign-off ``drc`` on both steppings
+
+The gate-level runs with delays on the rebuilt layouts gave one more case, which is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-27
+     - A core reset reaches the output side through ``core_alive``. At the ``clk_out`` edge where the link drops, ``out_valid`` and ``available`` clear, but ``out_data`` still loads on ``take && available``, so a word waiting in the FIFO appears on ``out_data`` with ``out_valid`` low. Both steppings show it in the fast ``core_reset`` run with delays, while the RTL bench has not reached it.
+     - minor
+     - Open. ``out_data`` should load only under ``link_ok`` as well, and the bench needs a case that drops the link with a word waiting.
+     - gate-level run ``core_reset`` at the fast corner (fails)

@@ -96,12 +96,22 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 1 M1.e marker in each (KLayout deck)
      - 904,466 (A), 911,490 (B) routed
      - ``release_1_0_1.rst``
+   * - release 1.0.1
+     - 4f8fcb5 (RTL f2f40b2)
+     - the rebuild with Metal1 kept clear of the macros and the ECO fixes, ``signoff run --record`` and ``--release`` on each, own checks, views, read-back and gate-level runs with delays
+     - +0.064 (A), +0.247 (B)
+     - 0
+     - +0.071 (A), +0.052 (B)
+     - 0
+     - 0 (router and KLayout deck)
+     - 904,564 (A), 912,005 (B) routed
+     - ``release_1_0_1.rst``, ``gatesim_sdf.rst``
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit e3fd1b4. It holds the changes that the first full pass called for: the two-stage bit count in the column decoder (752b2c2), the test-access grant that waits for a header in flight (0e24b41, found by the bench) and the registered one-error locators of the row lane (e3fd1b4, from the sign-off setup miss). Later RTL changes need a reason from a report, a review or a failing test, recorded with the change.
 
-One change followed the freeze. Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
+Two changes followed the freeze. Commit f2f40b2 loads the output register only from a written FIFO slot, because the gate-level runs with delays showed it taking a slot that the core was writing (``gatesim_sdf.rst``, DR-25). Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
 
-``signoff.csv`` is written by ``signoff run signoff/delavan.toml --record`` and holds the main figures of the third full pass (``delavan``) and of stepping B (``delavan_b``), which the sign-off check ``record`` compares with later runs. Stepping B's touched-instance figure was added for release 1.0 by ``--only frozen,goals --record``, and the release reproduced every other figure.
+``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of both steppings of release 1.0.1 (``delavan`` and ``delavan_b``), from the ``--record`` runs at 4f8fcb5, which the sign-off check ``record`` compares with later runs. Release 1.0's figures are in ``release_1_0.rst``.

@@ -3,6 +3,8 @@ Gate-level simulation with delays
 
 ``make gatesim-sdf`` (stepping A) and ``make gatesim-sdf-b`` (stepping B) ran the bench on each stepping's routed netlist ``6_final.v`` with the delays of its signed-off layout, at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C), with ``clk_core`` at 7.1428 ns, ``clk_out`` at 8.0 ns and the scan shift at 40 ns. The layouts are the ``6_final.odb`` of both steppings as signed off. The bench is ``tb/delavan_tb.sv`` as of commit 19d93d1, with the two changes described under Bench. The scripts are in ``scripts/gatesim_sdf``, the results in ``build/gatesim_sdf`` and ``build/gatesim_sdf_b``, and each run's log is ``<corner>/<run>/run.log`` there.
 
+The sections up to Release 1.0.1 record the runs on the release 1.0 layouts, and the last section records the same runs on the rebuilt layouts of release 1.0.1.
+
 No run passed. The scan shift passes in all four runs. Every functional run reports unknown values at output ports and registers that have no reset. Beyond those, the slow corner shows three kinds of failure: ``out_data`` registers that take a FIFO slot while the core writes it, registers without reset that take the core reset's assertion too late, and a memory test read that the bench samples before the port has settled.
 
 Method
@@ -216,3 +218,58 @@ Not run or not checked
 - Path delays under their SDF conditions, the wires at the block's ports and per-bit read delays of the memories, as described under Method.
 - Unknown values at the ports in the scan shift, where ``scan_out`` is compared bit by bit against the pattern instead.
 - Any rerun on layouts with the out_data change of f2f40b2.
+
+Release 1.0.1: the rebuilt steppings
+------------------------------------
+
+The runs were repeated on the rebuilt layouts of release 1.0.1 (``runs/release_1_0_1.rst``), in the rebuild clone at commit 4f8fcb5, with the sign-off parasitics of the ``--record`` runs and the views written from the same databases. The bench is that of 4f8fcb5: it carries the clock leads (2.299 ns and 0.864 ns at slow, 0.998 ns and 0.379 ns at fast for ``clk_core`` and ``clk_out`` of stepping A) and the ``out_data`` check of DR-25. ``backpressure`` and ``bist`` now run to the bench's verdict (6229f18). Every run annotated all delays, with no cell, path or wire missing (103,091 paths and 125,927 wires in stepping A, 103,490 and 126,420 in stepping B). Stepping B's bench edges follow its own views: 2.317 ns and 0.852 ns at slow, 1.006 ns and 0.370 ns at fast. ``make gatesim-sdf GATESIM_SDF_JOBS=4`` took 80 minutes and ``make gatesim-sdf-b GATESIM_SDF_JOBS=7`` 59 minutes, each beside the sign-off runs.
+
+========  ======  ================  =========  =======  ======================  ==========  ========  ======
+stepping  corner  run               simulated  wall     bench                   violations  unknowns  result
+========  ======  ================  =========  =======  ======================  ==========  ========  ======
+A         slow    ``workload``      43.3 us    699 s    pass                    0           3,753     FAIL
+A         slow    ``config``        31.4 us    470 s    pass                    0           1,452     FAIL
+A         slow    ``dr2``           27.6 us    490 s    pass                    0           2,543     FAIL
+A         slow    ``erasures``      22.8 us    407 s    pass                    0           883       FAIL
+A         slow    ``backpressure``  146.8 us   2,082 s  pass                    0           3,177     FAIL
+A         slow    ``core_reset``    53.4 us    898 s    pass                    41          4,193     FAIL
+A         slow    ``out_reset``     52.1 us    1,059 s  pass                    0           3,201     FAIL
+A         slow    ``bist``          191.9 us   2,570 s  pass                    2           3,289     FAIL
+A         slow    ``scan_shift``    40.0 us    316 s    all chains right        0           0         PASS
+A         fast    ``workload``      43.3 us    680 s    pass                    0           3,752     FAIL
+A         fast    ``config``        31.4 us    457 s    pass                    0           1,453     FAIL
+A         fast    ``dr2``           27.5 us    463 s    pass                    0           2,541     FAIL
+A         fast    ``erasures``      22.7 us    387 s    pass                    0           883       FAIL
+A         fast    ``backpressure``  146.6 us   1,964 s  pass                    0           3,176     FAIL
+A         fast    ``core_reset``    53.4 us    905 s    1 error                 0           4,192     FAIL
+A         fast    ``out_reset``     52.1 us    997 s    pass                    0           3,199     FAIL
+A         fast    ``bist``          191.8 us   2,582 s  pass                    0           3,288     FAIL
+A         fast    ``scan_shift``    40.0 us    300 s    all chains right        0           0         PASS
+B         slow    ``workload``      43.3 us    853 s    pass                    0           3,753     FAIL
+B         slow    ``config``        31.4 us    535 s    pass                    0           1,453     FAIL
+B         slow    ``dr2``           27.4 us    482 s    pass                    0           2,541     FAIL
+B         slow    ``erasures``      22.8 us    372 s    pass                    0           886       FAIL
+B         slow    ``backpressure``  146.8 us   2,202 s  pass                    0           3,179     FAIL
+B         slow    ``core_reset``    53.4 us    954 s    pass                    38          4,194     FAIL
+B         slow    ``out_reset``     52.1 us    978 s    pass                    0           3,201     FAIL
+B         slow    ``bist``          191.9 us   2,730 s  pass                    3           3,287     FAIL
+B         slow    ``scan_shift``    40.0 us    364 s    all chains right        0           0         PASS
+B         fast    ``workload``      43.3 us    796 s    pass                    0           3,751     FAIL
+B         fast    ``config``        31.4 us    533 s    pass                    0           1,448     FAIL
+B         fast    ``dr2``           27.5 us    454 s    pass                    0           2,540     FAIL
+B         fast    ``erasures``      22.7 us    392 s    pass                    0           881       FAIL
+B         fast    ``backpressure``  146.6 us   2,323 s  pass                    0           3,176     FAIL
+B         fast    ``core_reset``    53.4 us    946 s    1 error                 0           4,192     FAIL
+B         fast    ``out_reset``     52.1 us    1,015 s  pass                    0           3,197     FAIL
+B         fast    ``bist``          191.8 us   2,717 s  pass                    0           3,286     FAIL
+B         fast    ``scan_shift``    40.0 us    347 s    all chains right        0           0         PASS
+========  ======  ================  =========  =======  ======================  ==========  ========  ======
+
+The bench's verdict was reached in every run, and it was ``BENCH PASS`` in every functional run but the two fast ``core_reset`` runs. The slow ``bist`` runs now pass, so the clock leads cured the early sampling of ``bist_rdata``. The ``out_data`` setup misses of release 1.0 are gone, as DR-25 meant. Three kinds of failure remain:
+
+- Unknown values, in every functional run, from the same registers as before (first ``erasure_store.arrival_write_mask[2]`` at 2091.677 ns at slow, and ``erasure_store.ef0.a_addr_q[6]`` in ``dr2``). They load storage that has no reset, as traced for release 1.0.
+- Timing-check violations at the core-reset assertions, and at no other time. In stepping A's slow ``core_reset`` run, the 41 violations lie within 4 ns after the assertions at 17857.299 and 22471.031 ns: setup at the ``D`` and ``SCD`` pins of registers without reset (for example ``output_unit.fifo_memory[37]``, -26 ps) and setup and hold at the memories' ``A_MEN``, ``A_REN``, ``B_MEN`` and ``B_WEN`` (down to -261 ps), whose enables fall with the asynchronous reset. Stepping B's slow ``core_reset`` run has 38 of the same kind, down to -276 ps at ``B_MEN``. The slow ``bist`` runs have two (A) and three (B) at their own core reset at 171653 ns (``erasure_store.drain_rows[5]``, -64 and -65 ps). The interface lets ``rst_core_n`` assert at any time, and the macros' contents after a core reset are unspecified (DR-20), so no specified result depends on these edges. The rule still counts them as failures, and they stay listed.
+- Both steppings' fast ``core_reset`` runs fail the DR-25 check once: ``out_data changed while out_valid is low: 55a12b36 to bbe57e22`` at 17877.749 ns, 20 ns after the first core-reset assertion, while the frame in flight is dropped. The slow runs pass the same case. Read from the RTL (``rtl/output_unit.sv``), the cause is this: two ``clk_out`` edges after the assertion the synchronized ``core_alive`` falls, and at that edge the control register clears ``out_valid`` and ``available`` (the ``!link_ok`` branch), while ``out_data`` still loads on ``take && available``, which does not look at ``link_ok``. Whenever a written word waits in the FIFO at that edge, the port shows a new word with ``out_valid`` low, against the interface rule that ``out_data`` holds its last beat. The fix is to load ``out_data`` only under ``link_ok`` as well. The waveform was not inspected, and the RTL bench did not reproduce the case: 40 seeds of run ``core_reset`` and a sweep of the bench's clock leads (0 to 7.5 ns on ``clk_out``, 0 to 6.5 ns on ``clk_core``, in 0.5 ns steps) gave no ``out_data`` error. The RTL is not changed in release 1.0.1, so this stays open, with the fix and a bench case that reaches it left to the next release.
+- The same lead sweep in the RTL bench, a probe that is not kept, failed 61 of its 224 runs with ``out_valid still high 1000 clk_out edges into the core reset``, reported within 5 ns of the assertion. In every failing run the two leads differ by 2 ns or more, beyond the difference in any view (1.4 ns at slow), so it points to the bench's count of edges into a core reset. It is listed as a bench weakness and not traced.
+
+The scan shift passed in all four runs, with all eight chains right.

@@ -1,9 +1,9 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 adds a bench check of the frame schedule, timing models whose input checks follow the edge at the pin, a read-back of the views into chip-level timing, and a gate-level simulation of the routed layouts with their delays. The first gate-level runs with delays, on the release 1.0 layouts, found the output register taking a changing FIFO slot, so the RTL changed (f2f40b2, DR-25) and both steppings were rebuilt. The rebuild is not signed off yet: sign-off finds one Metal1 spacing marker in both steppings. Release 1.0 stays the last signed-off release, and its layouts do not hold the RTL of main.
+Release 1.0.1 adds a bench check of the frame schedule, timing models whose input checks follow the edge at the pin, a read-back of the views into chip-level timing, and a gate-level simulation of the routed layouts with their delays. The first gate-level runs with delays, on the release 1.0 layouts, found the output register taking a changing FIFO slot, so the RTL changed (f2f40b2, DR-25) and both steppings were rebuilt. The rebuild's first sign-off found one Metal1 spacing marker, and the flow now keeps Metal1 clear around the macros (DR-26). Both rebuilt steppings, built at commit 4f8fcb5, end in SIGNOFF PASS in their ``--record`` runs and in their release runs.
 
-The runs below were made in two clean clones of main, each with ``build/`` linked to a cache folder of its own and the locked limits beside it. The clone of release 1.0 was brought forward to each commit named below without any stage input changing, and a new clone was made for the rebuild.
+The runs below were made in two clean clones of main, each with ``build/`` linked to a cache folder of its own and the locked limits beside it. The clone of release 1.0 was brought forward to each commit named below without any stage input changing, and a new clone was made for the rebuild. That clone was brought forward from f2f40b2 to 4f8fcb5, and each step reran only the stages whose inputs changed.
 
 Mutants
 -------
@@ -138,13 +138,112 @@ touched instances, sign-off count            ..                    ..           
 mutants, all and control                     96.7%, 75%            96.7%, 75%            96.7%, 75%            96.7%, 75%
 ===========================================  ====================  ====================  ====================  ====================
 
-The rebuilt stepping A has 24 ps of setup slack against release 1.0's 172 ps. Stepping B's ECO took it to 291 ps. The own checks (clock trees, hold buffers, utilization, stepping B counts), the views of the rebuilt layouts and their read-back, and the release runs were not run on the rebuild.
+The rebuilt stepping A at ba0ad7a had 24 ps of setup slack against release 1.0's 172 ps, and stepping B's ECO took it to 291 ps. Neither layout was kept: the fixes below changed the routing of both.
+
+The Metal1 marker
+~~~~~~~~~~~~~~~~~
+
+A scratch read of stepping A's ``6_final.odb`` and its GDS at ba0ad7a, not kept, found the pair: a Metal1 signal wire 0.16 um wide from x = 1,231.6 to 1,271.4 um at y = 516.52 to 516.68 um, and the wide Metal1 that the kit's 256x32 macro ``ef1`` draws along its lower edge, from y = 516.86 um. The macro's abstract blocks Metal1 over its whole outline, and the router keeps only the minimum spacing of 0.18 um from an obstruction, while M1.e asks 0.22 um beside a line wider than 0.3 um over a parallel run of 1 um. Global routing now puts a Metal1 obstruction 0.42 um wide around each macro (``flow/scripts/global_route.tcl``, 95f6f1a, DR-26), so a Metal1 wire keeps at least 0.60 um from a macro edge. The GDS writer drops the obstructions (``No mapping for layer 'Metal1', purpose 'BLK'``). A scratch scan of the routed DEFs, not kept, counted the Metal1 segments within 0.60 um of a macro: 21 in the layout at ba0ad7a (the marked one at 0.18 um, the others at 0.29 um) and none after the change.
+
+The ECO of stepping A
+~~~~~~~~~~~~~~~~~~~~~
+
+With the band, stepping A's detailed route again ended with no violation, and its sign-off at 95f6f1a passed every check but ``electrical``: one pin, ``_56880_/A``, at 1.262 ns against 1.2 ns, on a 440 um wire from ``test_mask[20]`` that runs round the erasure-flag macros (0.362 pF). The ECO's ``repair_design`` judges a net's wire by its own estimate and had passed it in every round. Three changes followed, each from what the ECO's log showed:
+
+- ``flow/scripts/eco.tcl`` buffers each load pin that the extraction still puts over the slew limit after ``repair_design``, with an sg13g2_buf_4 beside its driver (4f371ea). Done in every round, this buffered nine nets in the first round and took setup to -0.097 ns two rounds later, since the later rounds' repairs are judged with wire-load estimates on the nets that they change. It now runs only in two last rounds, after four rounds without it (``flow/scripts/eco.sh``, cc27f9e).
+- The later rounds had also swapped pins, and the ECO routed again only the nets of cells whose master, place or orientation changed, so a swapped pin kept its old wire. Both ECOs now compare each cell's nets too (916744f and 05df803), and stepping B routes again only the nets of the pins that changed (4f8fcb5), so that a register whose input gets a buffer keeps its clock wire.
+
+The ECO log at 4f8fcb5::
+
+  round on 5_2_route.odb: setup -0.220 ns, hold 0.071 ns, 135 slew, 0 capacitance and 4 fanout violations
+  round on 5_4_eco_round1.odb: setup -0.027 ns, hold 0.072 ns, 17 slew, 0 capacitance and 4 fanout violations
+  round on 5_4_eco_round2.odb: setup 0.005 ns, hold 0.072 ns, 7 slew, 0 capacitance and 0 fanout violations
+  round on 5_4_eco_round3.odb: setup 0.064 ns, hold 0.072 ns, 1 slew, 0 capacitance and 0 fanout violations
+  round on 5_4_eco_round4.odb: setup 0.064 ns, hold 0.072 ns, 1 slew, 0 capacitance and 0 fanout violations
+  net _01421_: buffer sg13g2_buf_4 beside test_mask[20]$_DFFE_PN1P_/Q for 1 load pins over the slew limit
+  round on 5_4_eco_round5.odb: setup 0.064 ns, hold 0.072 ns, 0 slew, 0 capacitance and 0 fanout violations
+  round clean
+
+Stepping B's ECO on that layout touched 911 of 56,173 cells (1.62%): 493 added, 418 resized, none moved or removed. Its own rounds ended clean in both modes, with setup at 0.247 ns and hold at 0.052 ns. ``make gds-b THREADS=8`` took 19 minutes for stepping A's ECO and 27 for stepping B's.
+
+Sign-off of the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the rebuild clone at 4f8fcb5, each stepping ran sign-off with ``--record`` and then the release run::
+
+  signoff run signoff/delavan.toml --record --out build/signoff/delavan -j 7
+  SIGNOFF PASS delavan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  signoff run signoff/delavan_b.toml --record --out build/signoff/delavan_b -j 6
+  SIGNOFF PASS delavan_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+  signoff run signoff/delavan.toml --release --out build/signoff/delavan_release -j 4
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS delavan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  signoff run signoff/delavan_b.toml --release --out build/signoff/delavan_b_release -j 5
+  PASS  frozen       5 of 5 items passed, 231 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS delavan_b: 31 passed; not applicable: rebuilt, levels, faults
+
+``runs/signoff.csv`` holds the figures of the two ``--record`` runs. ``drc`` ran the kit's 862 rules on each GDS with no marker, and left out the kit's extra rules, as at every release. Both release runs report ``release`` true with nothing open or not run.
+
+===========================================  ====================  ====================  ====================  ====================
+figure                                       release 1.0, A        release 1.0.1, A      release 1.0, B        release 1.0.1, B
+===========================================  ====================  ====================  ====================  ====================
+cells after synthesis                        36,573                36,587                36,573                36,587
+placed instances                             56,056                56,163                56,582                56,656
+setup, worse mode, slow                      +0.172 ns             +0.064 ns             +0.126 ns             +0.247 ns
+hold, worse corner and mode                  +0.052 ns             +0.071 ns             +0.056 ns             +0.052 ns
+worst transition, slow                       1.138 ns              1.115 ns              0.718 ns              0.724 ns
+power at the workload                        72.09 mW              71.80 mW              72.15 mW              71.87 mW
+IR drop, VDD and VSS                         0.354%, 0.494%        0.353%, 0.481%        0.353%, 0.493%        0.353%, 0.481%
+touched instances, sign-off count            ..                    ..                    990 of 1,681          1,009 of 1,681
+mutants, all and control                     96.7%, 75%            96.7%, 75%            96.7%, 75%            96.7%, 75%
+===========================================  ====================  ====================  ====================  ====================
+
+The setup path of stepping A runs from ``row_solver.lanes[0].row_lane.locator_cube[24]`` to ``zero_set[4]`` through 16 cells. Stepping B's ECO, with its own margins, leaves it with 247 ps.
+
+Own checks, views and read-back of the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make checks checks-b`` passed every own check on both rebuilt steppings: unknown-value propagation, the shift of all eight chains at 40 ns with none of 1,000 shifted bits wrong, the clock trees, the hold buffers, the utilization and stepping B's counts.
+
+=========================================  ============================  ============================
+own check                                  stepping A                    stepping B
+=========================================  ============================  ============================
+insertion delay, clk_core / clk_out, slow  2.771 ns / 1.092 ns           2.788 ns / 1.056 ns
+skew, clk_core / clk_out, slow             0.502 ns / 0.144 ns           0.516 ns / 0.109 ns
+macro clock lead, slow                     0.036 ns                      0.044 ns
+hold buffers, share of cell area           3.35%                         3.33%
+utilization at the floorplan, routed       51.97%, 63.23%                63.53% routed
+stepping B counts (limit 544)              189 nets, 0 hold endpoints    ..
+=========================================  ============================  ============================
+
+``make views`` and ``make views-b`` wrote both steppings' views from the rebuilt databases, one corner a session. ``make readback readback-b readback-negative`` then passed::
+
+  PASS readback: every port within 20 ps at slow, fast
+  PASS readback: every port within 20 ps at slow, fast
+  FAIL readback: fast: 337 checks beyond 20 ps, in_first setup: +3.8435 black box, +3.3293 flat; ...
+  readback failed the slow view at the fast corner, as it must
+
+The largest gap of one bit is 3.6 ps at slow and 1.5 ps at fast in stepping A, and 3.7 ps at slow in stepping B, against the 20 ps tolerance.
+
+Gate-level runs with delays on the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gatesim-sdf`` and ``make gatesim-sdf-b`` ran all nine runs at both corners on the rebuilt steppings, now with ``backpressure`` and ``bist`` going on to the bench's verdict (6229f18). ``gatesim_sdf.rst`` records them under Release 1.0.1. In short:
+
+- Every run reached the bench's verdict, and it was ``BENCH PASS`` in 30 of the 32 functional runs. The slow ``bist`` runs now pass with the clock leads, and no ``out_data`` setup miss is left (DR-25).
+- The scan shift passed in all four runs.
+- Every functional run still counts as FAIL, under the rule, for unknown values from registers that load storage without reset.
+- Timing-check violations came only within 4 ns after core-reset assertions, in the slow ``core_reset`` and ``bist`` runs: setup at registers without reset, and setup and hold at the memories' enables.
+- Both steppings' fast ``core_reset`` runs fail the bench's ``out_data`` check once, during the first core reset. The RTL loads ``out_data`` at the edge where the link drops (DR-27). That is open, and its fix and a rebuild are left to the next release.
 
 Not run
 -------
 
-- The release runs, the own checks, the views and the read-back of the rebuilt steppings, which wait for the Metal1 marker to be cleared.
-- Gate-level runs with delays on the rebuilt stepping B, and of ``dr2``, ``erasures``, ``backpressure``, ``core_reset``, ``bist`` and the scan shift on the rebuilt stepping A.
 - DRC inside the kit's SRAMs, which sign-off reads as black boxes, and the kit's density rules, since the block has no fill.
 - The read-back at the typical corner, and any read-back of shift mode, for which the integration notes give no model.
-- Gate-level runs with delays at the typical corner, and of ``linerate``, ``limits``, ``heavy`` and ``solve``.
+- Gate-level runs with delays at the typical corner, and of ``linerate``, ``limits``, ``heavy`` and ``solve``, and the frames cut from each case.
+- ``make release`` as one command: its steps were run one by one, as listed above, since its ``signoff`` step repeats both sign-off runs.
