@@ -11,6 +11,10 @@ LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETUP := flow/delavan/setup.tcl flow/lib/kit.tcl
 ROUTE := flow/delavan/route.tcl
+# the layout of release 1.0.1 is built from its own RTL, which differs from rtl/ in the files that
+# eco/functional/rtl_1_0_1 holds; the functional ECO then brings that layout to the RTL of rtl/
+BASE_RTL_DIR := eco/functional/rtl_1_0_1
+BASE_RTL := $(foreach file,$(RTL),$(if $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(BASE_RTL_DIR)/$(notdir $(file)),$(file)))
 OPENROAD := openroad -no_init -exit
 
 .PHONY: views views-b power-sources ci ci-model ci-function ci-early ci-xprop synth floorplan global-place resize place cts global-route route eco final gds signoff \
@@ -19,8 +23,8 @@ OPENROAD := openroad -no_init -exit
 
 synth:
 	@$(STAGE) $(STAMPS)/1_synth $(BUILD)/1_synth.v $(LOGS)/1_synth.log \
-	  design.json $(RTL) flow/synth.tcl flow/delavan/setup.tcl -- \
-	  env RTL_FILES="$(RTL)" yosys -c flow/synth.tcl
+	  design.json $(BASE_RTL) flow/synth.tcl flow/delavan/setup.tcl -- \
+	  env RTL_FILES="$(BASE_RTL)" yosys -c flow/synth.tcl
 
 floorplan: synth
 	@$(STAGE) $(STAMPS)/2_1_floorplan $(BUILD)/2_1_floorplan.odb $(LOGS)/2_1_floorplan.log \

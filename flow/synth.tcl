@@ -1,8 +1,15 @@
 yosys -import
 source flow/delavan/setup.tcl
 
-set netlist $build_dir/1_synth.v
-set stat_report $report_dir/synth_stat.txt
+# SYNTH_NAME names the netlist and its report: 1_synth for the layout's netlist,
+# 1_synth_fixed for the fixed RTL that the functional ECO is compared against
+if {[info exists ::env(SYNTH_NAME)]} {
+  set netlist $build_dir/$::env(SYNTH_NAME).v
+  set stat_report $report_dir/$::env(SYNTH_NAME)_stat.txt
+} else {
+  set netlist $build_dir/1_synth.v
+  set stat_report $report_dir/synth_stat.txt
+}
 file mkdir $report_dir
 
 set dont_use_args {}
