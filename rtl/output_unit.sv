@@ -316,7 +316,7 @@ module output_unit
   assign write_pointer_out = from_gray(write_gray_out);
   assign available_after_load = out_acknowledge & read_pointer_next != write_pointer_out;
   assign available_after_hold = out_acknowledge & read_pointer != write_pointer_out;
-  assign load = take & available;
+  assign load = take & available & link_ok;
 
   always_ff @(posedge clk_out or negedge rst_out_n) begin
     if (!rst_out_n) begin
@@ -348,16 +348,18 @@ module output_unit
     end
   end
 
-  // markers are cleared while nothing is offered, so they are never unknown after reset
+  // markers are low whenever nothing is offered, so they are never unknown after a reset
   always_ff @(posedge clk_out or negedge rst_out_n) begin
     if (!rst_out_n) {out_first, out_last} <= 2'b00;
+    else if (!link_ok) {out_first, out_last} <= 2'b00;
     else if (take) {out_first, out_last} <= available ? fifo_memory[read_pointer[2:0]][33:32] : 2'b00;
   end
 
   // the slot at the read pointer of an empty FIFO may be written by the core at any time, so the
-  // beat register loads only a slot that the synchronized write pointer shows to be written
+  // beat register loads only a slot that the synchronized write pointer shows to be written, and
+  // never at the edge where the link drops, since out_valid falls there and the beat must hold
   always_ff @(posedge clk_out) begin
-    if (take && available) out_data <= fifo_memory[read_pointer[2:0]][31:0];
+    if (load) out_data <= fifo_memory[read_pointer[2:0]][31:0];
   end
 
 endmodule
