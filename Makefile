@@ -75,10 +75,38 @@ eco: route
 	  $(STAMPS)/5_2_route $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
 	  flow/scripts/eco.sh
 
-final: eco
-	@$(STAGE) $(STAMPS)/6_final $(BUILD)/6_final.odb $(LOGS)/6_final.log \
+# release 1.0.1's stepping a, the start of the functional eco
+BASE_BUILD := build/delavan_1_0_1
+.PHONY: final-1-0-1 gds-1-0-1 synth-fixed functional-eco
+final-1-0-1: eco
+	@$(STAGE) $(STAMPS)/6_final_1_0_1 $(BASE_BUILD)/6_final.odb $(LOGS)/6_final_1_0_1.log \
 	  $(STAMPS)/5_4_eco $(SETUP) flow/delavan/func.sdc flow/scripts/final.tcl -- \
-	  $(OPENROAD) flow/scripts/final.tcl
+	  env FINAL_INPUT=$(BUILD)/5_4_eco.odb FINAL_DIR=$(BASE_BUILD) $(OPENROAD) flow/scripts/final.tcl
+
+gds-1-0-1: final-1-0-1
+	@$(STAGE) $(STAMPS)/6_gds_1_0_1 $(BASE_BUILD)/6_final.gds $(LOGS)/6_gds_1_0_1.log \
+	  $(STAMPS)/6_final_1_0_1 flow/scripts/stream_gds.py -- \
+	  klayout -b -r flow/scripts/stream_gds.py -rd tech_file=$$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyt \
+	  -rd def_file=$(BASE_BUILD)/6_final.def -rd gds_file=$(BASE_BUILD)/6_final.gds -rd top=$(DESIGN) \
+	  -rd lefs="$(KIT_LEFS)" -rd layouts="$(KIT_LAYOUTS)"
+
+# the fixed RTL, which equivalence compares the functional eco with
+synth-fixed:
+	@$(STAGE) $(STAMPS)/1_synth_fixed $(BUILD)/1_synth_fixed.v $(LOGS)/1_synth_fixed.log \
+	  design.json $(RTL) flow/synth.tcl flow/delavan/setup.tcl -- \
+	  env RTL_FILES="$(RTL)" SYNTH_NAME=1_synth_fixed yosys -c flow/synth.tcl
+
+functional-eco: gds-1-0-1
+	@$(STAGE) $(STAMPS)/5_5_feco $(BUILD)/5_5_feco.odb $(LOGS)/5_5_feco.log \
+	  $(STAMPS)/6_final_1_0_1 $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/delavan/shift.sdc flow/scripts/extract.tcl \
+	  flow/scripts/eco.tcl eco/functional/setup.tcl eco/functional/eco.tcl eco/functional/eco.sh \
+	  eco/stepping_b/report.tcl eco/stepping_b/summary.tcl -- \
+	  eco/functional/eco.sh
+
+final: functional-eco synth-fixed
+	@$(STAGE) $(STAMPS)/6_final $(BUILD)/6_final.odb $(LOGS)/6_final.log \
+	  $(STAMPS)/5_5_feco $(SETUP) flow/delavan/func.sdc flow/scripts/final.tcl -- \
+	  env FINAL_INPUT=$(BUILD)/5_5_feco.odb FINAL_DIR=$(BUILD) $(OPENROAD) flow/scripts/final.tcl
 
 # the platform's technology and layer map are read where they are installed
 KIT_LEFS := $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

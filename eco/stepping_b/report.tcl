@@ -1,4 +1,5 @@
-source eco/stepping_b/setup.tcl
+# the functional eco of stepping a reports in the same form, with its own setup
+if {[info exists ::env(REPORT_SETUP)]} {source $::env(REPORT_SETUP)} else {source eco/stepping_b/setup.tcl}
 set_thread_count $::env(THREADS)
 
 # figures of one database in one mode, with stepping b's constraints and the database's extraction
@@ -7,7 +8,7 @@ set mode $::env(REPORT_MODE)
 open_stage $::env(REPORT_ODB)
 
 # the scaled copies are written here, beside none of stepping a's files
-set spef $build_dir/${label}_$mode.spef
+set spef $report_dir/${label}_$mode.spef
 file copy -force $::env(REPORT_SPEF) $spef
 set spefs [write_corner_spefs $spef]
 

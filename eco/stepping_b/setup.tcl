@@ -23,3 +23,5 @@ set eco_hold_margin 0.02
 # drivers of nets that detour round the macros
 set drive_buffer sg13g2_buf_8
 set drive_buffer_large sg13g2_buf_16
+
+set summary_title "stepping B: hold uncertainty 0.06 ns, maximum transition 0.8 ns; extracted parasitics scaled to each corner"

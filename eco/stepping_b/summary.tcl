@@ -1,4 +1,4 @@
-source eco/stepping_b/setup.tcl
+if {[info exists ::env(REPORT_SETUP)]} {source $::env(REPORT_SETUP)} else {source eco/stepping_b/setup.tcl}
 
 # before and after, from the figure files of both databases in both modes
 set figures [dict create]
@@ -18,7 +18,7 @@ set changes [split [string trim [read $in]] \n]
 close $in
 
 set out [open $report_dir/eco_summary.txt w]
-puts $out "stepping B: hold uncertainty 0.06 ns, maximum transition 0.8 ns; extracted parasitics scaled to each corner"
+puts $out $summary_title
 puts $out [format "%-6s %-5s %-17s %10s %10s" mode corner figure before after]
 dict for {mode by_corner} $figures {
   dict for {corner by_figure} $by_corner {

@@ -2,7 +2,11 @@ source flow/delavan/setup.tcl
 source flow/lib/kit.tcl
 set_thread_count $::env(THREADS)
 
-open_stage $build_dir/5_4_eco.odb
+# the release 1.0.1 layout is written from its own closure into a folder of its own
+open_stage $::env(FINAL_INPUT)
+set build_dir $::env(FINAL_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
 set ::clock_tree_built 1
 read_constraints flow/delavan/func.sdc
 source $platform_dir/setRC.tcl
