@@ -144,12 +144,15 @@ views: gds
 power-sources: floorplan
 	python3 scripts/power_sources.py signoff/$(DESIGN).toml signoff/$(DESIGN)_b.toml
 
-# both steppings to the layout, the whole sign-off run of each in both modes, then the project's own checks
-# (SIGNOFF_ARGS=--record writes both steppings' figures to runs/signoff.csv)
+# both steppings to the layout, the whole sign-off runs of both side by side, then the project's own checks
+# (SIGNOFF_ARGS=--record writes both steppings' figures to runs/signoff.csv, one run after the other since both write the file)
 signoff: gds gds-b
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(DESIGN)_b.toml --out build/signoff/$(DESIGN)_b -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_a.log 2>&1 & a=$$!; \
+	$(if $(findstring --record,$(SIGNOFF_ARGS)),wait $$a || status=1;) \
+	signoff run signoff/$(DESIGN)_b.toml --out build/signoff/$(DESIGN)_b -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_b.log 2>&1 & b=$$!; \
+	wait $$a || status=1; cat build/signoff_a.log; \
+	wait $$b || status=1; cat build/signoff_b.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b || status=1; \
 	exit $$status
