@@ -149,9 +149,9 @@ power-sources: floorplan
 signoff: gds gds-b
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_a.log 2>&1 & a=$$!; \
-	$(if $(findstring --record,$(SIGNOFF_ARGS)),wait $$a || status=1;) \
+	$(if $(findstring --record,$(SIGNOFF_ARGS)),wait $$a || status=1; a=;) \
 	signoff run signoff/$(DESIGN)_b.toml --out build/signoff/$(DESIGN)_b -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_b.log 2>&1 & b=$$!; \
-	wait $$a || status=1; cat build/signoff_a.log; \
+	if [ -n "$$a" ]; then wait $$a || status=1; fi; cat build/signoff_a.log; \
 	wait $$b || status=1; cat build/signoff_b.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b || status=1; \
