@@ -256,12 +256,8 @@ module delavan_tb;
     if (out_lead > 0.0) #(out_lead);
     out_cycle = out_cycle + 1;
     out_edge_core_cycle = core_cycle;
-    if (core_reset_count != core_resets_seen) begin
-      core_resets_seen = core_reset_count;
-      core_reset_edges = 1;
-    end else if (core_reset_edges < 1000) begin
-      core_reset_edges = core_reset_edges + 1;
-    end
+    core_resets_seen = core_reset_count;
+    if (core_reset_edges < 1000) core_reset_edges = core_reset_edges + 1;
   end
 
   always @(negedge clk_core) begin
@@ -333,6 +329,10 @@ module delavan_tb;
     rst_core_n = 1'b0;
     core_reset_left = cycles;
     core_reset_count++;
+
+    // count clk_out edges from the assertion itself, since one that falls between a clk_out sample
+    // and the next output step would otherwise leave that step with the last reset's count
+    core_reset_edges = 0;
     if (core_reset_count > 1) begin
       $display("note: %t: rst_core_n asserted, %0d frames accepted so far", $realtime, accepted_total);
       if (data_left > 0) begin
