@@ -655,8 +655,12 @@ module delavan_tb;
     if (!rst_core_n && core_reset_edges >= 4 && out_valid !== 1'b0)
       out_error($sformatf("out_valid still high %0d clk_out edges into the core reset", core_reset_edges));
 
-    if (!out_valid_seen && out_valid === 1'b0 && out_data !== out_data_seen)
+    // out_data_seen is the beat offered or held at the last step, so an edge at which out_valid
+    // falls is held to the rule as well
+    if (out_valid === 1'b0 && out_data !== out_data_seen)
       out_error($sformatf("out_data changed while out_valid is low: %h to %h", out_data_seen, out_data));
+    if (out_valid === 1'b0 && {out_first, out_last} !== 2'b00)
+      out_error($sformatf("out_first %b out_last %b while out_valid is low", out_first, out_last));
 
     exempt = !rst_out_n || !rst_core_n || core_reset_edges <= 6;
     if (out_valid_seen && !out_ready && !exempt) begin
