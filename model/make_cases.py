@@ -932,7 +932,7 @@ def all_cases():
         limits_case(),
         dr2_case(),
         config_case(),
-        mixed_case("core_reset", "10 frames of mixed patterns for the core reset run", 505, 10),
+        mixed_case("core_reset", "22 frames of mixed patterns for the core reset run and its placed link drops", 505, 22),
         mixed_case("out_reset", "10 frames of mixed patterns for the output reset run", 606, 10),
         mixed_case("backpressure", "10 frames of mixed patterns against output backpressure", 707, 10),
         bist_case(),

@@ -24,6 +24,11 @@ module delavan_tb;
   localparam longint ROW_SOLVE_MIN = 48;
   localparam real OUT_PERIOD = 8.0;
   localparam real OUT_PHASE = 1.37;
+  localparam int LINK_DROPS = 3;
+  localparam int LINK_FILL_EDGES = 64;
+  localparam int LINK_SYNC_STAGES = 2;
+  localparam real LINK_MARGIN = 1.0;
+  localparam real LINK_WINDOW = 1.0;
 
   localparam int PACE_FULL = 0;
   localparam int PACE_RANDOM = 1;
@@ -206,6 +211,15 @@ module delavan_tb;
   int          long_stall_left = 0;
   int          long_stalls_done = 0;
 
+  // placed link drops
+  int          link_drops_started = 0;
+  int          link_drops_placed = 0;
+  int          link_fill_left = 0;
+  int          link_frames_mark = 0;
+  bit          link_stalled = 1'b0;
+  bit          link_drop_wanted = 1'b0;
+  longint      link_drop_edge = -1;
+
   int main_errors = 0;
   int core_errors = 0;
   int out_errors = 0;
@@ -359,8 +373,33 @@ module delavan_tb;
       return 1'b1;
     end
     if (!core_reset_test) return 1'b0;
+    if (link_drop_wanted && link_drop_placed()) return 1'b1;
     // second reset with a frame half received and one decoding
     return core_reset_count == 2 && accepted_since_reset >= 2 && data_left == DATA_BEATS - 100;
+  endfunction
+
+  // rst_core_n falls at least LINK_MARGIN past a clk_out edge and the bench's sample of it, so both
+  // agree on the next edge. core_reset_sync and request_sync take LINK_SYNC_STAGES edges, and the
+  // edge after them sees link_ok low; out_ready is pulsed for that edge alone, with a full FIFO.
+  function automatic bit link_drop_placed();
+    real phase;
+    real low;
+    real high;
+    real start;
+    low = out_lead + LINK_MARGIN;
+    high = OUT_PERIOD - LINK_MARGIN;
+
+    // windows at the start, middle and end of the safe part of the period
+    start = low + (high - low - LINK_WINDOW) * (link_drops_started - 1) / (LINK_DROPS - 1);
+    phase = $realtime - OUT_PHASE;
+    phase = phase - OUT_PERIOD * $floor(phase / OUT_PERIOD);
+    if (phase < start || phase >= start + LINK_WINDOW) return 1'b0;
+
+    link_drop_wanted = 1'b0;
+    link_drop_edge = out_cycle + LINK_SYNC_STAGES + 1;
+    $display("note: %t: link drop %0d placed %.3f ns after clk_out edge %0d, out_valid to fall at edge %0d",
+             $realtime, link_drops_started, phase, out_cycle, link_drop_edge);
+    return 1'b1;
   endfunction
 
   task automatic accept_beat();
@@ -562,6 +601,7 @@ module delavan_tb;
     // every frame in the block is lost once the output domain has seen the core reset
     if (core_resets_closed != core_resets_seen && core_reset_edges >= 5) begin
       core_resets_closed = core_resets_seen;
+      link_frames_mark = frames_checked;
       abandon_frame("core reset");
       if (accepted_total > out_next)
         $display("note: frames %0d to %0d dropped at the core reset", accepted_frame[out_next],
@@ -574,6 +614,7 @@ module delavan_tb;
     if (transfer) take_beat();
 
     if (out_reset_count > 0 && core_reset_count > 0) out_checks();
+    if (link_drop_edge >= 0) link_drop_checks();
 
     if (out_beat == 0 && !out_valid) idle_cycles++;
     else idle_cycles = 0;
@@ -611,10 +652,48 @@ module delavan_tb;
     end
     if (core_reset_test && core_reset_requests == 0 && out_next == 2 && out_beat == 80)
       core_reset_requests++;
+
+    // link drops follow the two resets, each in a frame sent after the last reset closed; the
+    // last waits on the final data beat, so the status word is the one that must not load
+    if (core_reset_test && core_reset_count >= 3 && rst_core_n && !link_stalled && link_drops_started < LINK_DROPS
+        && frames_checked > link_frames_mark && out_beat == link_drop_beat(link_drops_started) && out_valid === 1'b1)
+    begin
+      link_stalled = 1'b1;
+      link_fill_left = LINK_FILL_EDGES;
+      link_drops_started++;
+    end
+  endtask
+
+  function automatic int link_drop_beat(input int drop);
+    case (drop)
+      0: return 40;
+      1: return 100;
+      default: return FRAME_BEATS - 2;
+    endcase
+  endfunction
+
+  task automatic link_drop_checks();
+    if (out_cycle == link_drop_edge - 1 && out_valid !== 1'b1)
+      out_error($sformatf("link drop %0d: out_valid fell before clk_out edge %0d", link_drops_started,
+                          link_drop_edge));
+    if (out_cycle == link_drop_edge) begin
+      if (out_valid !== 1'b0)
+        out_error($sformatf("link drop %0d: out_valid still high after clk_out edge %0d", link_drops_started,
+                            link_drop_edge));
+      link_drop_edge = -1;
+      link_stalled = 1'b0;
+      link_drops_placed++;
+    end
   endtask
 
   task automatic drive_out_ready();
-    if (long_stall_left > 0) begin
+    if (link_stalled) begin
+      out_ready = link_drop_edge >= 0 && out_cycle == link_drop_edge - 1;
+      if (link_fill_left > 0) begin
+        link_fill_left--;
+        if (link_fill_left == 0) link_drop_wanted = 1'b1;
+      end
+    end else if (long_stall_left > 0) begin
       long_stall_left--;
       out_ready = 1'b0;
     end else if (out_long_stalls && long_stalls_done == 0 && out_next == 1 && out_beat == 30) begin
@@ -1048,7 +1127,9 @@ module delavan_tb;
       main_error($sformatf("%0d of %0d frames accepted", accepted_total, frame_total));
     if (!core_reset_test && !out_reset_test && (frames_checked != frame_total || frames_dropped != 0))
       main_error($sformatf("%0d of %0d frames received, %0d dropped", frames_checked, frame_total, frames_dropped));
-    if (core_reset_test && core_reset_count != 3) main_error("core reset triggers did not all fire");
+    if (core_reset_test && core_reset_count != 3 + LINK_DROPS) main_error("core reset triggers did not all fire");
+    if (core_reset_test && link_drops_placed != LINK_DROPS)
+      main_error($sformatf("%0d of %0d link drops placed", link_drops_placed, LINK_DROPS));
     if (out_reset_test && out_reset_count != 3) main_error("output reset triggers did not all fire");
     if (out_reset_test && (frames_dropped < 1 || frames_dropped > 3))
       main_error($sformatf("%0d frames dropped at two output resets", frames_dropped));
@@ -1135,6 +1216,9 @@ module delavan_tb;
     end else begin
       main_error($sformatf("unknown test %s", test_name));
     end
+
+    if (core_reset_test && OUT_PERIOD - 2.0 * LINK_MARGIN - out_lead < LINK_WINDOW)
+      main_error($sformatf("out_lead_ns %.3f leaves no window for the link drops", out_lead));
 
     load_cases();
     if (main_errors != 0) finish_run();
