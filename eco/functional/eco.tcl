@@ -102,7 +102,8 @@ foreach name {out_first out_last} {
   lappend markers $name $register
 }
 
-# a new cell goes into the nearest run of fill cells that is wide enough, and the rest of the run is filled again
+# a new cell goes into the nearest run of fill cells that is wide enough, with the placement padding free
+# on both sides, and the rest of the run is filled again
 set fill_masters [lmap name $fill_cells { $db findMaster $name }]
 set fill_sites [dict create]
 foreach inst [$block getInsts] {
@@ -113,9 +114,27 @@ foreach inst [$block getInsts] {
 set refills 0
 set removed_fill {}
 
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# a neighbour's padding and the cell's own both lie between them
+set padding [expr {2 * $place_padding * $site_width}]
+
+proc refill {x y orient width} {
+  global fill_masters refills block
+  foreach master $fill_masters {
+    while {$width >= [$master getWidth]} {
+      set fill [odb::dbInst_create $block $master feco_fill_[incr refills]]
+      $fill setOrient $orient
+      $fill setLocation $x $y
+      $fill setPlacementStatus PLACED
+      incr x [$master getWidth]
+      incr width -[$master getWidth]
+    }
+  }
+}
+
 proc place_in_fill {inst x y} {
-  global fill_sites fill_masters refills removed_fill block
-  set width [[$inst getMaster] getWidth]
+  global fill_sites removed_fill block padding
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $padding}]
   set starts {}
   dict for {key fill} $fill_sites {
     lassign [split $key ,] fx fy
@@ -141,22 +160,12 @@ proc place_in_fill {inst x y} {
     odb::dbInst_destroy $fill
   }
   $inst setOrient $orient
-  $inst setLocation $fx $fy
+  $inst setLocation [expr {$fx + $padding}] $fy
   $inst setPlacementStatus PLACED
-  set left [expr {$span - $width}]
-  set cursor [expr {$fx + $width}]
-  foreach master $fill_masters {
-    while {$left >= [$master getWidth]} {
-      set fill [odb::dbInst_create $block $master feco_fill_[incr refills]]
-      $fill setOrient $orient
-      $fill setLocation $cursor $fy
-      $fill setPlacementStatus PLACED
-      incr cursor [$master getWidth]
-      incr left -[$master getWidth]
-    }
-  }
+  refill $fx $fy $orient $padding
+  refill [expr {$fx + $width - $padding}] $fy $orient [expr {$span - $width + $padding}]
   puts [format "%s placed at %.2f %.2f um, %.2f um from its target, in place of %d fill cells" [$inst getName] \
-    [expr {double($fx) / [$block getDbUnitsPerMicron]}] [expr {double($fy) / [$block getDbUnitsPerMicron]}] \
+    [expr {double($fx + $padding) / [$block getDbUnitsPerMicron]}] [expr {double($fy) / [$block getDbUnitsPerMicron]}] \
     [expr {double($distance) / [$block getDbUnitsPerMicron]}] [llength $run]]
 }
 
@@ -172,7 +181,7 @@ set gate_master [$db findMaster $gate_cell]
 
 # beat load: the enable's root and link up, ahead of the trunk buffer
 set gate [odb::dbInst_create $block $gate_master ${cell_prefix}beat_load]
-set net [odb::dbNet_create $block ${cell_prefix}beat_load]
+set net [odb::dbNet_create $block ${cell_prefix}beat_enable]
 [$gate findITerm A] connect $link_down
 [$gate findITerm B_N] connect $root
 [$gate findITerm Y] connect $net
@@ -196,6 +205,7 @@ foreach {name register} $markers {
   place_in_fill $gate {*}[pin_location $data_pin]
 }
 global_connect
+set_placement_padding -global -left $place_padding -right $place_padding
 check_placement -verbose
 
 # only the changed nets lose their wires
