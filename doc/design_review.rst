@@ -183,7 +183,7 @@ The rebuild after DR-25 gave one more case, in the layout.
      - Global routing puts a Metal1 obstruction 0.42 um wide around each macro, so that signal wires on Metal1 keep at least 0.60 um from the macro edge (``flow/scripts/global_route.tcl``).
      - sign-off ``drc`` on both steppings
 
-The gate-level runs with delays on the rebuilt layouts gave one more case, which is still open.
+The gate-level runs with delays on the rebuilt layouts gave two more cases. Release 1.0.2 takes the fix of DR-27 into the signed-off layout as a functional ECO (``eco/functional``).
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,29 @@ The gate-level runs with delays on the rebuilt layouts gave one more case, which
      - fix
      - covered by
    * - DR-27
-     - A core reset reaches the output side through ``core_alive``. At the ``clk_out`` edge where the link drops, ``out_valid`` and ``available`` clear, but ``out_data`` still loads on ``take && available``, so a word waiting in the FIFO appears on ``out_data`` with ``out_valid`` low. Both steppings show it in the fast ``core_reset`` run with delays, while the RTL bench has not reached it.
+     - A core reset reaches the output side through ``core_alive``. At the ``clk_out`` edge where the link drops, ``out_valid`` and ``available`` clear, but ``out_data`` still loads on ``take && available``, so a word waiting in the FIFO appears on ``out_data`` with ``out_valid`` low. ``out_first`` and ``out_last`` load on ``take`` alone at the same edge. Both steppings showed it in the fast ``core_reset`` run with delays. The RTL bench missed it for two reasons: its hold check compared only two steps that both had ``out_valid`` low, and at its two core resets the FIFO was empty at the edge where the link drops.
      - minor
-     - Open. ``out_data`` should load only under ``link_ok`` as well, and the bench needs a case that drops the link with a word waiting.
-     - gate-level run ``core_reset`` at the fast corner (fails)
+     - The load enable of ``out_data`` includes ``link_ok``, and ``out_first`` and ``out_last`` clear while the link is down, so both markers are low whenever ``out_valid`` is low. The bench checks the hold rule also at the edge where ``out_valid`` falls, and checks the markers at every step.
+     - run ``core_reset``, whose three placed link drops fail on the RTL of release 1.0.1 and pass on the fix, and the gate-level ``core_reset`` runs of release 1.0.2
+   * - DR-28
+     - With the two clock leads 2 ns or more apart, the bench reported ``out_valid still high 1000 clk_out edges into the core reset`` within 5 ns of the assertion. It began counting edges at its next ``clk_out`` sample, so an assertion between a sample and the next output step left that step with the last reset's saturated count.
+     - minor
+     - The bench clears the count when it asserts ``rst_core_n``. The design was right: ``out_valid`` falls at the third ``clk_out`` edge after the assertion.
+     - run ``core_reset`` at every pair of leads from 0 to 3 ns
+
+The link drop is placed from the synchronizer depth. ``core_alive`` and ``core_request_out`` are low after the second ``clk_out`` edge that follows the assertion, so ``link_ok`` is low at the third. The bench stops ``out_ready`` for 64 edges at beat 40, 100 and 167 of a frame, which fills the FIFO. It then asserts ``rst_core_n`` at the first ``clk_core`` edge that falls inside a 1 ns window of the ``clk_out`` period, at the start, middle and end of the part of the period that the leads leave safe, and raises ``out_ready`` for the third edge only. The third drop leaves the status word waiting, so it also tests ``out_last``. The bench fails when a drop is not placed as computed.
+
+Every register behind an output port was read in the RTL for the same fault, a load that ignores the link or reset state. None other was found.
+
+===========================  ============================================================  ========================================
+port                         at a core reset (``rst_core_n``)                              at an output reset (``rst_out_n``)
+===========================  ============================================================  ========================================
+``in_ready``                 low at once, and low for the erasure clear after the release  no direct effect, the flush frees a slot
+``bist_ready``               low at once                                                   no direct effect
+``bist_rdata``               0 at once, and a read sampled before the reset never returns  none
+``out_valid``                cleared at the third ``clk_out`` edge                         0 at once
+``out_data``                 holds (no reset), and loads only while ``link_ok`` holds      holds, since nothing loads in reset
+``out_first``, ``out_last``  cleared at the same edge as ``out_valid``                     0 at once
+``scan_out``                 the last register of each chain                               the last register of each chain
+===========================  ============================================================  ========================================
+

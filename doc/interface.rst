@@ -37,7 +37,7 @@ port                 dir    width   clock       function
 ``bist_rdata``       out    32      clk_core    read data
 ===================  =====  ======  ==========  ================================================
 
-A transfer takes place on a rising edge of the stream's clock at which both valid and ready are high. A source must hold a beat stable until it is transferred. The output stream never withdraws a beat that it has offered, except at a reset. While ``out_valid`` is low, ``out_data`` holds the last beat that was offered.
+A transfer takes place on a rising edge of the stream's clock at which both valid and ready are high. A source must hold a beat stable until it is transferred. The output stream never withdraws a beat that it has offered, except at a reset. While ``out_valid`` is low, ``out_data`` holds the last beat that was offered, and ``out_first`` and ``out_last`` are low.
 
 ``scan_mode`` is held low and ``scan_en`` low in functional operation. The scan chains are described in the specification.
 
