@@ -150,7 +150,111 @@ static PLI_INT32 annotate(PLI_BYTE8 *unused)
   return 0;
 }
 
-static void register_annotate(void)
+/* splitmix64 over the seed, the cell's name and the bit, so that a value does not depend on the
+   order in which the cells are found */
+static unsigned long long mix(unsigned long long value)
+{
+  value += 0x9e3779b97f4a7c15ULL;
+  value = (value ^ (value >> 30)) * 0xbf58476d1ce4e5b9ULL;
+  value = (value ^ (value >> 27)) * 0x94d049bb133111ebULL;
+  return value ^ (value >> 31);
+}
+
+static unsigned long long name_hash(const char *text)
+{
+  unsigned long long value = 1469598103934665603ULL;
+  while (*text) value = (value ^ (unsigned char)*text++) * 1099511628211ULL;
+  return value;
+}
+
+static int random_bit(unsigned long long seed, unsigned long long name, unsigned long index)
+{
+  return (int)(mix(mix(seed ^ mix(name)) + index) & 1);
+}
+
+static void put_random(vpiHandle object, unsigned long long seed, unsigned long long name, unsigned long base)
+{
+  int size = vpi_get(vpiSize, object), word;
+  s_vpi_vecval *vector = calloc((size + 31) / 32, sizeof *vector);
+  s_vpi_value value;
+  for (word = 0; word < size; word++) {
+    if (random_bit(seed, name, base + word)) vector[word / 32].aval |= 1u << (word % 32);
+  }
+  value.format = vpiVectorVal;
+  value.value.vector = vector;
+  vpi_put_value(object, &value, NULL, vpiNoDelay);
+  free(vector);
+}
+
+/* $gatesim_sdf_start(scope, seed, skip) gives every register of the scope's cells its start value and
+   fills the memories' arrays and output registers, each bit drawn from the seed; cells whose name
+   begins with skip keep the X, the start negative run's input */
+static PLI_INT32 start(PLI_BYTE8 *unused)
+{
+  vpiHandle call = vpi_handle(vpiSysTfCall, NULL);
+  vpiHandle arguments = vpi_iterate(vpiArgument, call);
+  vpiHandle scope = vpi_scan(arguments);
+  vpiHandle seed_argument = vpi_scan(arguments);
+  vpiHandle skip_argument = vpi_scan(arguments);
+  vpiHandle cells, cell;
+  s_vpi_value value;
+  unsigned long long seed;
+  unsigned long registers = 0, macros = 0, words = 0, skipped = 0;
+  char skip[512];
+  (void)unused;
+
+  value.format = vpiIntVal;
+  vpi_get_value(seed_argument, &value);
+  seed = (unsigned long long)(unsigned)value.value.integer;
+  value.format = vpiStringVal;
+  vpi_get_value(skip_argument, &value);
+  snprintf(skip, sizeof skip, "%s", value.value.str);
+  vpi_free_object(arguments);
+
+  cells = vpi_iterate(vpiModule, scope);
+  while (cells && (cell = vpi_scan(cells))) {
+    char master[256];
+    unsigned long long name;
+    vpiHandle target;
+    /* vpi_get_str returns one buffer that the next call overwrites */
+    snprintf(master, sizeof master, "%s", vpi_get_str(vpiDefName, cell));
+    if (skip[0] && strncmp(vpi_get_str(vpiName, cell), skip, strlen(skip)) == 0) {
+      skipped++;
+      continue;
+    }
+    name = name_hash(vpi_get_str(vpiName, cell));
+    if (strncmp(master, "RM_IHPSG13_", 11) == 0) {
+      vpiHandle memory = vpi_handle_by_name("i_SRAM_2P_behavioral_bm_bist.mem_arr", cell);
+      vpiHandle items, item;
+      unsigned long index = 0;
+      if (!memory) {
+        vpi_printf("gatesim_sdf: start error: %s has no memory array\n", vpi_get_str(vpiName, cell));
+        continue;
+      }
+      items = vpi_iterate(vpiMemoryWord, memory);
+      while (items && (item = vpi_scan(items))) {
+        put_random(item, seed, name, 64 * index++);
+        words++;
+      }
+      target = vpi_handle_by_name("i_SRAM_2P_behavioral_bm_bist.dr_a_r", cell);
+      if (target) put_random(target, seed, name, 64 * index++);
+      target = vpi_handle_by_name("i_SRAM_2P_behavioral_bm_bist.dr_b_r", cell);
+      if (target) put_random(target, seed, name, 64 * index++);
+      macros++;
+      continue;
+    }
+    target = vpi_handle_by_name("start_value", cell);
+    if (!target) continue;
+    put_random(target, seed, name, 0);
+    registers++;
+  }
+  vpi_printf("gatesim_sdf: start seed %llu, %lu registers, %lu memories with %lu words\n", seed, registers, macros,
+             words);
+  if (skipped) vpi_printf("gatesim_sdf: start left out %lu cells named %s*\n", skipped, skip);
+  return 0;
+}
+
+static void register_tasks(void)
 {
   s_vpi_systf_data task;
   memset(&task, 0, sizeof task);
@@ -158,6 +262,9 @@ static void register_annotate(void)
   task.tfname = "$gatesim_sdf_annotate";
   task.calltf = annotate;
   vpi_register_systf(&task);
+  task.tfname = "$gatesim_sdf_start";
+  task.calltf = start;
+  vpi_register_systf(&task);
 }
 
-void (*vlog_startup_routines[])(void) = {register_annotate, 0};
+void (*vlog_startup_routines[])(void) = {register_tasks, 0};

@@ -78,12 +78,15 @@ class Module:
         lines.append("module %s #(" % self.name)
         lines.append("  parameter integer ID = 0,")
         lines.append("  parameter [%d:0] OFF = 0," % (len(self.windows) - 1))
+        lines.append("  parameter [%d:0] CORE = 0," % (len(self.windows) - 1))
+        lines.append("  parameter [%d:0] OUT = 0," % (len(self.windows) - 1))
         lines.append("  parameter integer " + ", ".join("%s = 0" % name for name in names))
         lines.append(") (")
         lines.append(",\n".join("  input %s" % port(pin) for pin in self.pins))
         lines.append(");")
         lines.append("")
         lines.append("  integer reported = 0;")
+        lines.append("  integer masked = 0;")
         lines.append("  integer d, s, h;")
         lines.append("  reg [1:0] e;")
         for pin in self.clocks:
@@ -105,11 +108,24 @@ class Module:
                                                                           4 * index + 1, 4 * index + 3))
         lines.append("")
 
-        def report(kind, pin, margin):
-            return ["      if (reported < 3) $display(\"gatesim_sdf: violation %%0d %s %s %%0d %%0d\", ID, gatesim_sdf_control.ps, %s);"
-                    % (kind, pin, margin),
-                    "      reported = reported + 1;",
-                    "      gatesim_sdf_control.violations = gatesim_sdf_control.violations + 1;"]
+        def report(kind, pin, margin, index=None):
+            found = ["      if (reported < 3) $display(\"gatesim_sdf: violation %%0d %s %s %%0d %%0d\", ID, gatesim_sdf_control.ps, %s);"
+                     % (kind, pin, margin),
+                     "      reported = reported + 1;",
+                     "      gatesim_sdf_control.violations = gatesim_sdf_control.violations + 1;"]
+            if index is None:
+                return found
+            # a check of a reset-crossing class inside its window after a reset assertion is counted apart
+            inside = ("(CORE[%d] && gatesim_sdf_control.ps >= gatesim_sdf_control.core_from && "
+                      "gatesim_sdf_control.ps < gatesim_sdf_control.core_until) || (OUT[%d] && "
+                      "gatesim_sdf_control.ps >= gatesim_sdf_control.out_from && "
+                      "gatesim_sdf_control.ps < gatesim_sdf_control.out_until)" % (index, index))
+            return (["      if (%s) begin" % inside,
+                     "        if (masked < 3) $display(\"gatesim_sdf: masked %%0d %s %s %%0d %%0d\", ID, gatesim_sdf_control.ps, %s);"
+                     % (kind, pin, margin),
+                     "        masked = masked + 1;",
+                     "        gatesim_sdf_control.masked = gatesim_sdf_control.masked + 1;",
+                     "      end else begin"] + ["  " + line for line in found] + ["      end"])
 
         def limits(index, edge):
             base = 4 * index
@@ -156,7 +172,8 @@ class Module:
                     lines.append("        %s" % hold)
                     lines.append("        d = %s_t%d - gatesim_sdf_control.ps;" % (q, k))
                     lines.append("        if (d > -s && d < h%s) begin" % skip)
-                    lines += ["    " + line for line in report("recovery" if family == "reset" else "setup", data, "-d - s")]
+                    lines += ["    " + line for line in report("recovery" if family == "reset" else "setup", data, "-d - s",
+                                                                index)]
                     lines.append("        end")
                 lines.append("        if (%s_t%d > gatesim_sdf_control.ps - V%d || %s_t%d > gatesim_sdf_control.ps - V%d) begin"
                              % (q, HISTORY - 1, 4 * index, q, HISTORY - 1, 4 * index + 2))
@@ -167,7 +184,7 @@ class Module:
             lines.append("    end else if (%s_last === 1'b1 && %s === 1'b0) begin" % (p, p))
             lines += ["  " + line for line in width_checks(pin, False)]
             lines.append("      %s_fall = gatesim_sdf_control.ps;" % p)
-            lines.append("    end else if (gatesim_sdf_control.armed) begin")
+            lines.append("    end else if (gatesim_sdf_control.started) begin")
             lines.append("      if (reported < 3) $display(\"gatesim_sdf: unknown %%0d clock %s %%0d %%b\", ID, gatesim_sdf_control.ps, %s);"
                          % (pin, p))
             lines.append("      reported = reported + 1;")
@@ -206,7 +223,7 @@ class Module:
                 lines.append("      %s" % hold)
                 lines.append("      d = gatesim_sdf_control.ps - %s_rise;" % c)
                 lines.append("      if (d < h && d > -s%s) begin" % skip)
-                lines += ["  " + line for line in report("removal" if family == "reset" else "hold", pin, "d - h")]
+                lines += ["  " + line for line in report("removal" if family == "reset" else "hold", pin, "d - h", index)]
                 lines.append("      end")
                 lines.append("    end")
             lines.append("    %s_last = %s;" % (p, p))
@@ -215,10 +232,9 @@ class Module:
 
         if self.register_output:
             q = port(self.register_output)
-            lines.append("  reg known = 1'b0;")
-            lines.append("  always @(%s) begin" % q)
-            lines.append("    if (%s === 1'b0 || %s === 1'b1) known = 1'b1;" % (q, q))
-            lines.append("    else if (known && gatesim_sdf_control.armed) begin")
+            # every register holds a known value from its start on
+            lines.append("  always @(%s or posedge gatesim_sdf_control.started) begin" % q)
+            lines.append("    if (gatesim_sdf_control.started && %s !== 1'b0 && %s !== 1'b1) begin" % (q, q))
             lines.append("      if (reported < 3) $display(\"gatesim_sdf: unknown %%0d register %s %%0d %%b\", ID, gatesim_sdf_control.ps, %s);"
                          % (self.register_output, q))
             lines.append("      reported = reported + 1;")
@@ -230,7 +246,7 @@ class Module:
         return "\n".join(lines) + "\n"
 
 
-def write_checker(cells, instances, exclusions, scope, path):
+def write_checker(cells, instances, exclusions, classes, scope, path):
     modules = {}
     body = []
     table = []
@@ -239,7 +255,7 @@ def write_checker(cells, instances, exclusions, scope, path):
         cell = cells[name]
         key = signature(cell)
         if key not in modules:
-            output = "Q" if cell["master"].startswith("sg13g2_sdf") else None
+            output = "Q" if cell["master"].startswith(("sg13g2_sdf", "sg13g2_df")) else None
             modules[key] = Module("gatesim_sdf_check_%d" % len(modules), cell, output)
         module = modules[key]
         values = module.values_of(cell)
@@ -251,14 +267,21 @@ def write_checker(cells, instances, exclusions, scope, path):
                 missing.append("%s has no check on %s" % (original, pin))
             for index in hits:
                 off |= 1 << index
-        parameters = ["  .ID(%d)" % number, "  .OFF(%d'd%d)" % (len(module.windows), off)]
+        masks = {"core": 0, "out": 0}
+        for pin, reset, _ in classes.get(original, ()):
+            for index, window in enumerate(module.windows):
+                if window[0] == pin and window[3] == "data":
+                    masks[reset] |= 1 << index
+        parameters = ["  .ID(%d)" % number, "  .OFF(%d'd%d)" % (len(module.windows), off),
+                      "  .CORE(%d'd%d)" % (len(module.windows), masks["core"]),
+                      "  .OUT(%d'd%d)" % (len(module.windows), masks["out"])]
         for index, value in enumerate(values):
             parameters.append("  .V%d(%d)" % (index, 0 if value is None else int(round(value * 1000))))
         where = "%s.%s" % (scope, "\\" + name + " " if re.search(r"[^\w]", name) else name)
         connections = ["    .%s(%s.%s)" % (port(pin), where, pin) for pin in module.pins]
         body.append("  %s #(\n%s\n  ) check_%d (\n%s\n  );" % (module.name, ",\n".join(parameters), number,
                                                                ",\n".join(connections)))
-        table.append((number, original, cell["master"], off))
+        table.append((number, original, cell["master"], off, masks["core"] | masks["out"]))
     for instance in exclusions:
         if instance not in instances:
             missing.append("%s is not in the netlist" % instance)

@@ -17,3 +17,9 @@ sta::set_recovery_removal_checks_enabled 1
 
 report_parasitic_annotation
 write_sdf -divider / -digits 4 $::env(SDF)
+
+# the bench's clock leads, from the same delays and without the mode's derate, as the views give them
+if {[info exists ::env(LATENCY)]} {
+  unset_timing_derate
+  report_clock_latency -include_internal_latency -digits 3 > $::env(LATENCY)
+}
