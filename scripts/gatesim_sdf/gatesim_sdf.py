@@ -36,7 +36,7 @@ OUT_PERIOD = 8.0
 RUNS = {
     "bist": ([0, 1, 2, "race"], None, 70),
     "backpressure": (8, None, 55),
-    "core_reset": (10, None, 75),
+    "core_reset": (22, None, 110),
     "out_reset": (8, None, 60),
     "workload": (6, None, 45),
     "config": (3, None, 30),
@@ -409,7 +409,7 @@ def main():
     parser.add_argument("--runs", default=" ".join(name for name in RUNS if name not in OPTIONAL) + " scan_shift")
     parser.add_argument("--seeds", default="1 2", help="start-state seeds, each run once for every seed")
     parser.add_argument("--jobs", type=int, default=6)
-    parser.add_argument("--limit", type=float, default=5400.0)
+    parser.add_argument("--limit", type=float, default=14400.0, help="wall seconds a simulation may take")
     parser.add_argument("--period-ns", type=float, help="clk_core period for every run, the negative run's input")
     parser.add_argument("--stop-ns", type=float, help="end every run at this simulated time")
     parser.add_argument("--window-shift-ns", default="0",
