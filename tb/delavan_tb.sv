@@ -97,6 +97,7 @@ module delavan_tb;
   int    seed = 1;
   real   core_lead = 0.0;
   real   out_lead = 0.0;
+  real   reset_latency = 0.0;
   int    pacing = PACE_FULL;
   bit    out_random_stalls = 1'b0;
   bit    out_long_stalls = 1'b0;
@@ -381,13 +382,15 @@ module delavan_tb;
   // rst_core_n falls at least LINK_MARGIN past a clk_out edge and the bench's sample of it, so both
   // agree on the next edge. core_reset_sync and request_sync take LINK_SYNC_STAGES edges, and the
   // edge after them sees link_ok low; out_ready is pulsed for that edge alone, with a full FIFO.
+  // in a layout the assertion reaches the synchronizer through the reset tree, so the window ends
+  // that much earlier (+reset_latency_ns, from the gate-level driver)
   function automatic bit link_drop_placed();
     real phase;
     real low;
     real high;
     real start;
     low = out_lead + LINK_MARGIN;
-    high = OUT_PERIOD - LINK_MARGIN;
+    high = OUT_PERIOD - LINK_MARGIN - reset_latency;
 
     // windows at the start, middle and end of the safe part of the period
     start = low + (high - low - LINK_WINDOW) * (link_drops_started - 1) / (LINK_DROPS - 1);
@@ -1184,6 +1187,7 @@ module delavan_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("core_lead_ns=%f", core_lead)) core_lead = 0.0;
     if (!$value$plusargs("out_lead_ns=%f", out_lead)) out_lead = 0.0;
+    if (!$value$plusargs("reset_latency_ns=%f", reset_latency)) reset_latency = 0.0;
     void'($urandom(seed));
     for (int f = 0; f < MAX_FRAMES; f++) frame_done_cycle[f] = -1;
 
@@ -1217,8 +1221,9 @@ module delavan_tb;
       main_error($sformatf("unknown test %s", test_name));
     end
 
-    if (core_reset_test && OUT_PERIOD - 2.0 * LINK_MARGIN - out_lead < LINK_WINDOW)
-      main_error($sformatf("out_lead_ns %.3f leaves no window for the link drops", out_lead));
+    if (core_reset_test && OUT_PERIOD - 2.0 * LINK_MARGIN - out_lead - reset_latency < LINK_WINDOW)
+      main_error($sformatf("out_lead_ns %.3f and reset_latency_ns %.3f leave no window for the link drops", out_lead,
+                           reset_latency));
 
     load_cases();
     if (main_errors != 0) finish_run();
