@@ -325,12 +325,17 @@ def simulate(image, vpi, folder, arguments, limit):
 
 
 def judge(log, table, returncode, bench, registers, macros):
-    with open(log, errors="replace") as handle:
-        text = handle.read()
-    with open(os.path.join(os.path.dirname(log), "run.err"), errors="replace") as handle:
-        other = [line for line in handle.read().splitlines()
-                 if not line.startswith("sorry: multi-bit module path delays") and "using the LSB delay" not in line]
     found = {"violations": [], "unknowns": [], "masked": [], "errors": [], "problems": []}
+    text = ""
+    other = []
+    if not os.path.isfile(log):
+        found["problems"].append("no log " + log)
+    else:
+        with open(log, errors="replace") as handle:
+            text = handle.read()
+        with open(os.path.join(os.path.dirname(log), "run.err"), errors="replace") as handle:
+            other = [line for line in handle.read().splitlines()
+                     if not line.startswith("sorry: multi-bit module path delays") and "using the LSB delay" not in line]
     annotated = re.search(r"^gatesim_sdf: annotated (\d+) cells in scope, (\d+) paths, (\d+) nets, missing (\d+) cells "
                           r"(\d+) paths (\d+) nets$", text, re.M)
     summary = re.search(r"^gatesim_sdf: summary violations (\d+) unknowns (\d+) masked (\d+)$", text, re.M)
@@ -537,8 +542,7 @@ def main():
                     if name not in RUNS:
                         continue
                     arguments = ["+test=" + name, "+delays=" + delays, "+start_seed=%d" % seed,
-                                 "+core_lead_ns=%.3f" % leads["clk_core"], "+out_lead_ns=%.3f" % leads["clk_out"],
-                                 "+reset_latency_ns=%.3f" % ports["rst_core_n"]["latency"]]
+                                 "+core_lead_ns=%.3f" % leads["clk_core"], "+out_lead_ns=%.3f" % leads["clk_out"]]
                     arguments += window_arguments
                     if args.start_skip:
                         arguments.append("+start_skip=" + args.start_skip)
@@ -580,10 +584,18 @@ def main():
                 fields = line.split("\t")
                 earlier[(fields[1], fields[2], fields[3])] = float(fields[5])
 
+    # a log read again without its summary row takes its wall time from the log's birth and last write
+    def wall(log):
+        done = subprocess.run(["stat", "-c", "%W %Y", log], capture_output=True, text=True)
+        born, written = (int(value) for value in done.stdout.split()) if done.returncode == 0 else (0, 0)
+        return float(written - born) if born else 0.0
+
     def run(job):
         corner, name, seed, image, folder, arguments = job[:6]
         returncode, seconds, log = simulate(image, vpi, folder, arguments, args.limit)
-        return job, returncode, earlier.get((corner, name, str(seed)), seconds), log
+        if JUDGE_ONLY:
+            seconds = earlier.get((corner, name, str(seed))) or wall(log)
+        return job, returncode, seconds, log
 
     print("%d runs, at most %d at a time" % (len(jobs), args.jobs))
     failures = []
