@@ -542,7 +542,8 @@ def main():
                     if name not in RUNS:
                         continue
                     arguments = ["+test=" + name, "+delays=" + delays, "+start_seed=%d" % seed,
-                                 "+core_lead_ns=%.3f" % leads["clk_core"], "+out_lead_ns=%.3f" % leads["clk_out"]]
+                                 "+core_lead_ns=%.3f" % leads["clk_core"], "+out_lead_ns=%.3f" % leads["clk_out"],
+                                 "+reset_latency_ns=%.3f" % ports["rst_core_n"]["latency"]]
                     arguments += window_arguments
                     if args.start_skip:
                         arguments.append("+start_skip=" + args.start_skip)
