@@ -106,12 +106,22 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 0 (router and KLayout deck)
      - 904,564 (A), 912,005 (B) routed
      - ``release_1_0_1.rst``, ``gatesim_sdf.rst``
+   * - release 1.0.2
+     - 454d82e (RTL f90187e)
+     - release 1.0.1's stepping A rebuilt, the functional ECO of DR-27 on it, stepping B on the result, ``make release`` with ``--record`` and ``--release`` on each, own checks, views, read-back and gate-level runs with delays
+     - +0.064 (A), +0.287 (B)
+     - 0
+     - +0.071 (A), +0.051 (B)
+     - 0
+     - 0 (router and KLayout deck)
+     - 904,591 (A), 912,150 (B) routed
+     - ``release_1_0_2.rst``, ``gatesim_sdf.rst``
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit e3fd1b4. It holds the changes that the first full pass called for: the two-stage bit count in the column decoder (752b2c2), the test-access grant that waits for a header in flight (0e24b41, found by the bench) and the registered one-error locators of the row lane (e3fd1b4, from the sign-off setup miss). Later RTL changes need a reason from a report, a review or a failing test, recorded with the change.
 
-Two changes followed the freeze. Commit f2f40b2 loads the output register only from a written FIFO slot, because the gate-level runs with delays showed it taking a slot that the core was writing (``gatesim_sdf.rst``, DR-25). Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
+Three changes followed the freeze. Commit f90187e loads ``out_data`` only while the output link holds and clears the markers while it is down, because the gate-level runs with delays showed ``out_data`` changing at the edge where a core reset drops the link (DR-27). It reached the layout as a functional ECO on release 1.0.1's stepping A (``release_1_0_2.rst``). Commit f2f40b2 loads the output register only from a written FIFO slot, because the gate-level runs with delays showed it taking a slot that the core was writing (``gatesim_sdf.rst``, DR-25). Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
 
-``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of both steppings of release 1.0.1 (``delavan`` and ``delavan_b``), from the ``--record`` runs at 4f8fcb5, which the sign-off check ``record`` compares with later runs. Release 1.0's figures are in ``release_1_0.rst``.
+``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of both steppings of release 1.0.2 (``delavan`` and ``delavan_b``), from the ``--record`` runs of the release clone at 454d82e, which the sign-off check ``record`` compares with later runs. The figures of releases 1.0 and 1.0.1 are in their records.

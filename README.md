@@ -6,47 +6,50 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 ## Status
 
-Release 1.0.1 is signed off. Both steppings were rebuilt from the RTL of main in a clean clone with an empty build folder, at `THREADS=8`, and the clone was brought forward to commit 4f8fcb5, each step rerunning only the stages whose inputs changed. Each stepping's `signoff run --record` and its release run (`signoff run --release`) end in SIGNOFF PASS with nothing open, with 30 checks passed for stepping A and 31 for stepping B. `make checks checks-b`, `make readback readback-b readback-negative` and the views of both steppings passed on the same layouts. `runs/release_1_0_1.rst` records the runs, and the figures below come from them. Release 1.0 (`runs/release_1_0.rst`) was the previous signed-off release, and its layouts predate the RTL change of commit f2f40b2.
+Release 1.0.2 is signed off, at commit 454d82e. It takes the fix of DR-27 into release 1.0.1's stepping A as a functional ECO and redoes stepping B on the result. A clean clone at 454d82e, with an empty build folder and the locked limits beside it, ran `make -j2 release THREADS=8 SIGNOFF_ARGS=--record` as one command. Each stepping's `--record` run and its release run end in SIGNOFF PASS, and `make checks checks-b` and the views' read-back passed. `runs/release_1_0_2.rst` records the runs, and the figures below come from them.
 
-Release 1.0.1 closed these items of release 1.0:
-- The bench checks that each frame's sweep 1 follows the last sweep without a gap, which kills mutant 110. The six other survivors are answered in the review table (DR-18 to DR-23). The mutant figures are 96.7% of the whole draw and 75% in control.
-- `make readback` and `make readback-b` read the views back into chip-level timing against the flat block. The input checks of the timing models are now tables over the pin transition, within 3.7 ps of flat timing (`runs/readback.rst`).
-- `make gatesim-sdf` and `make gatesim-sdf-b` run the bench on the routed netlists with their delays and the project's own timing checks (`runs/gatesim_sdf.rst`). Their first runs found the output register taking a changing FIFO slot, and the RTL changed at commit f2f40b2 (DR-25).
-- The rebuild's first sign-off found a Metal1 wire too close to a macro's wide edge (M1.e). Global routing now keeps Metal1 clear around the macros (DR-26). Both ECOs now route again the nets of pin-swapped cells. Stepping A's ECO buffers, in its last rounds, the long wires that its repair had left over the slew limit.
+The output unit now loads `out_data` only while the output link holds, and clears `out_first` and `out_last` while it is down (f90187e). Run `core_reset` places three link drops against `clk_out` with a word waiting in the FIFO, so it fails on release 1.0.1's output unit and passes on the fix. Three `sg13g2_nor2b_1` gates (`eco/functional`) carry the change into release 1.0.1's routed database. They take fill sites, move no cell, and leave every slack, slew, power and drop figure of release 1.0.1 as it was. Stepping A's sign-off compares the layout with release 1.0.1's database (`[frozen]`: ports, clock tree, placement, pins, pin order and outline) and with the synthesis of the fixed RTL (`equiv`), and a goal holds the cells that the ECO adds, resizes and moves to 10.
 
-Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 911 of stepping A's 56,173 cells (1.62%, against 3%), and its sign-off holds the frozen check's count of added, resized and moved cells (1,009) to 3% of stepping A's placed instances by a goal. The sign-off compares the layout with stepping A's and finds no change of ports, logic, clock tree, pins or outline. `make views-b` writes its own hand-off views.
+Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 918 of stepping A's 56,176 cells (1.63%, against 3%), and its sign-off holds the frozen check's count of added, resized and moved cells (1,024) to 3% of stepping A's placed instances by a goal. `make views-b` writes its own hand-off views.
+
+Earlier releases are rebuilt by checking out their own commits, 4fe1260 for release 1.0.1 and 10e47e7 for release 1.0, and running `make -j2 release THREADS=8` in a clean clone. Neither was rebuilt so in this release. On main, `make gds-1-0-1` rebuilds release 1.0.1's stepping A alone, from its own RTL (`eco/functional/rtl_1_0_1`), and both clones of this release built it with release 1.0.1's figures.
+
+Closed in release 1.0.2:
+- DR-27: `out_data` no longer changes at the edge where a core reset drops the link, and both markers are low while `out_valid` is low.
+- DR-28: the bench's count of `clk_out` edges into a core reset, which failed runs with the two clock leads 2 ns or more apart, starts at the assertion.
+- The gate-level runs with delays start every register and memory from random values of a named seed, count any unknown value after the start as a failure, and window the timing checks that an asynchronous core-reset assertion reaches (`runs/gatesim_sdf.rst`).
 
 Open:
-- The gate-level runs with delays count every functional run as failed, for three reasons (`runs/gatesim_sdf.rst`). Registers without reset load storage that has no reset and go back to X. Registers without reset and the memories' enables miss setup or hold within 4 ns after an asynchronous core-reset assertion (slow corner). In both steppings' fast `core_reset` runs, `out_data` changes once while `out_valid` is low, at the edge where the output side sees the core reset: `rtl/output_unit.sv` loads `out_data` on `take && available` without `link_ok` (DR-27). That RTL fix, a bench case that reaches it, and a rebuild are left to the next release. The scan shift passes in every run.
+- GATESIM_STATUS
 - DRC inside the kit's SRAMs, which sign-off reads as black boxes, and the kit's density rules, since the block has no fill.
 - The Metal1 rails along the macros' halo edges have no via stack over the macros and carry the worst static drop (0.481%, within the block's 1%). Stacks there need a new power grid and layout, which were left for a later release.
 
-The RTL was frozen at commit e3fd1b4. Two later changes came from runs: commit a48a3c3 from the second pass's setup report, and commit f2f40b2 from the gate-level runs with delays. Both are recorded in `runs/README.rst`.
+The RTL was frozen at commit e3fd1b4. Three later changes came from runs: commit a48a3c3 from the second pass's setup report, and commits f2f40b2 and f90187e from the gate-level runs with delays. All are recorded in `runs/README.rst`.
 
-The design has 36,587 cells after synthesis, 11% over the specification's estimate of about 33,000, with ROW_LANES = 4. Nothing was added or removed to move that figure. The locked limits give a planned size of 44,000 cells, so the sign-off size check allows up to 66,000 (1.5 times it), twice the estimate. That bar is looser than the estimate, and the table below measures the design against the estimate. The locked limits also hold the die to 2,581,000 um², the outline of the third full pass at RTL freeze.
+The design has 36,587 cells after synthesis, 11% over the specification's estimate of about 33,000, with ROW_LANES = 4. That is release 1.0.1's synthesis, which the layout keeps with the ECO's three gates. The fixed RTL synthesizes to 36,697 cells, and that netlist serves only the equivalence check. Nothing was added or removed to move that figure. The locked limits give a planned size of 44,000 cells, so the sign-off size check allows up to 66,000 (1.5 times it), twice the estimate. That bar is looser than the estimate, and the table below measures the design against the estimate. The locked limits also hold the die to 2,581,000 um², the outline of the third full pass at RTL freeze.
 
 | target | specification | stepping A | stepping B | run |
 | --- | --- | --- | --- | --- |
-| clk_core period | 7.1428 ns (140 MHz) | setup +0.064 ns at slow | +0.247 ns at slow | release 1.0.1 sign-off |
-| clk_out period | 8.0 ns (125 MHz) | met | met | release 1.0.1 sign-off |
-| hold, both modes | 40 ps uncertainty (A), 60 ps (B), slow and fast | +0.071 ns (fast) | +0.052 ns (fast) | release 1.0.1 sign-off |
-| scan shift | 25 MHz | setup +4.897 ns; 8 chains shift correctly | +4.997 ns; 8 chains shift | release 1.0.1 sign-off, `make checks` |
-| maximum transition | 1.2 ns (A), 0.8 ns (B) | worst 1.115 ns | worst 0.724 ns | release 1.0.1 sign-off |
+| clk_core period | 7.1428 ns (140 MHz) | setup +0.064 ns at slow | +0.287 ns at slow | release 1.0.2 sign-off |
+| clk_out period | 8.0 ns (125 MHz) | met | met | release 1.0.2 sign-off |
+| hold, both modes | 40 ps uncertainty (A), 60 ps (B), slow and fast | +0.071 ns (fast) | +0.051 ns (fast) | release 1.0.2 sign-off |
+| scan shift | 25 MHz | setup +4.897 ns; 8 chains shift correctly | +5.009 ns; 8 chains shift | release 1.0.2 sign-off, `make checks` |
+| maximum transition | 1.2 ns (A), 0.8 ns (B) | worst 1.115 ns | worst 0.716 ns | release 1.0.2 sign-off |
 | frame slot | at most 640 cycles, two iterations | 585 cycles | same RTL | bench run `workload` |
 | line rate | 257 beats in 640 cycles | kept up, 640 cycles a frame | same RTL | bench run `linerate` |
-| insertion delay | at most 3.0 ns a clock | clk_core 2.771 ns, clk_out 1.092 ns (slow) | 2.788 ns, 1.056 ns | `scripts/clock_tree.tcl`, release 1.0.1 |
-| clock skew | at most 0.6 ns a clock | clk_core 0.502 ns, clk_out 0.144 ns (slow) | 0.516 ns, 0.109 ns | `scripts/clock_tree.tcl`, release 1.0.1 |
-| macro clock lead | at most 0.2 ns | 0.036 ns | 0.044 ns | `scripts/clock_tree.tcl`, release 1.0.1 |
-| hold buffers | under 8% of cell area | 3.35% | 3.33% | `scripts/hold_buffers.tcl`, release 1.0.1 |
-| utilization | 52% at the floorplan, under 65% routed | 51.97%, 63.23% | 63.53% routed | `scripts/utilization.tcl`, release 1.0.1 |
-| ECO size | at most 3% of instances | .. | 911 of 56,173 (1.62%), sign-off count 1,009 of 1,681 | stepping B, sign-off goal, release 1.0.1 |
+| insertion delay | at most 3.0 ns a clock | clk_core 2.771 ns, clk_out 1.092 ns (slow) | 2.807 ns, 1.054 ns | `scripts/clock_tree.tcl`, release 1.0.2 |
+| clock skew | at most 0.6 ns a clock | clk_core 0.502 ns, clk_out 0.144 ns (slow) | 0.521 ns, 0.111 ns | `scripts/clock_tree.tcl`, release 1.0.2 |
+| macro clock lead | at most 0.2 ns | 0.036 ns | 0.045 ns | `scripts/clock_tree.tcl`, release 1.0.2 |
+| hold buffers | under 8% of cell area | 3.35% | 3.33% | `scripts/hold_buffers.tcl`, release 1.0.2 |
+| utilization | 52% at the floorplan, under 65% routed | 51.97%, 63.23% | 63.54% routed | `scripts/utilization.tcl`, release 1.0.2 |
+| ECO size | at most 3% of instances | functional ECO: 3 cells added, goal at most 10 | 918 of 56,176 (1.63%), sign-off count 1,024 of 1,681 | sign-off `frozen` and goals, release 1.0.2 |
 | outline | 3:2 rectangle | die 1,967.04 x 1,311.66 um | frozen | third full pass |
-| static IR drop | 3% a rail, 1% of it the block's | 0.353% VDD, 0.481% VSS | 0.353%, 0.481% | sign-off `ir` and goal, release 1.0.1 |
-| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | clean | release 1.0.1 sign-off |
-| cells | about 33,000 | 36,587 after synthesis (11% over) | same netlist and buffers | sign-off `size` |
-| power at the workload | .. | 71.80 mW | 71.87 mW | sign-off `power`, release 1.0.1 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 75% | same RTL | sign-off `mutants`, release 1.0.1 |
-| coverage | 90% of lines and branches | 92.3%, 96.7% | same RTL | sign-off `coverage`, release 1.0.1 |
+| static IR drop | 3% a rail, 1% of it the block's | 0.353% VDD, 0.481% VSS | 0.353%, 0.481% | sign-off `ir` and goal, release 1.0.2 |
+| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | clean | release 1.0.2 sign-off |
+| cells | about 33,000 | 36,587 in the layout's synthesis (11% over), 36,697 in the fixed RTL's | same netlist and buffers | `1_synth` and sign-off `size`, release 1.0.2 |
+| power at the workload | .. | 71.80 mW | 71.88 mW | sign-off `power`, release 1.0.2 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 75% | same RTL | sign-off `mutants`, release 1.0.2 |
+| coverage | 90% of lines and branches | 92.3%, 96.7% | same RTL | sign-off `coverage`, release 1.0.2 |
 
 ## Layout of the repository
 
@@ -58,6 +61,7 @@ The design has 36,587 cells after synthesis, 11% over the specification's estima
 | `tests/cases/` | bench inputs and expected outputs, generated by `model/make_cases.py` |
 | `flow/` | the Tcl flow: synthesis, floorplan, power grid, placement, scan, clock tree, routing and ECO |
 | `flow/delavan/` | the block's settings, floorplan, grid and constraints by mode (`func.sdc`, `shift.sdc`) |
+| `eco/functional/` | the functional ECO of stepping A, and release 1.0.1's copy of each RTL file that it changes |
 | `eco/stepping_b/` | the stepping B ECO, its constraints by mode and its make targets |
 | `scripts/` | the project's own checks of what the sign-off command does not measure |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
@@ -74,7 +78,10 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus V
 | --- | --- |
 | `make ci` | the test command: the lock, design and bench checks with mutants, placement through global placement with its checks, the early sign-off run and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan insertion, placement and repair |
-| `make signoff` | every stage of both steppings to GDS, the whole sign-off run of each and the project's own checks |
+| `make signoff` | every stage of both steppings to GDS, the whole sign-off runs of both side by side and the project's own checks |
+| `make gds-1-0-1` | release 1.0.1's stepping A, built from its own RTL to its closure, in `build/delavan_1_0_1` |
+| `make functional-eco` | stepping A: the functional ECO of DR-27 on that layout, with its figures before and after |
+| `make gds` | stepping A's final database, netlist, parasitics and GDS after the functional ECO, and the synthesis of the fixed RTL for equivalence |
 | `make gds-b` | stepping B: the ECO on stepping A's routed database, its figures before and after, and its GDS |
 | `make views` | stepping A's hand-off views: GDS, LEF with antenna figures, Liberty and SPEF for each corner, netlist, SDC for each mode and clock latency reports |
 | `make views-b` | the same views of stepping B, from its database and constraints |
