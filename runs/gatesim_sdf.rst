@@ -3,7 +3,7 @@ Gate-level simulation with delays
 
 ``make gatesim-sdf`` (stepping A) and ``make gatesim-sdf-b`` (stepping B) ran the bench on each stepping's routed netlist ``6_final.v`` with the delays of its signed-off layout, at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C), with ``clk_core`` at 7.1428 ns, ``clk_out`` at 8.0 ns and the scan shift at 40 ns. The layouts are the ``6_final.odb`` of both steppings as signed off. The bench is ``tb/delavan_tb.sv`` as of commit 19d93d1, with the two changes described under Bench. The scripts are in ``scripts/gatesim_sdf``, the results in ``build/gatesim_sdf`` and ``build/gatesim_sdf_b``, and each run's log is ``<corner>/<run>/run.log`` there.
 
-The sections up to Release 1.0.1 record the runs on the release 1.0 layouts, and the last section records the same runs on the rebuilt layouts of release 1.0.1.
+The sections up to Release 1.0.1 record the runs on the release 1.0 layouts. The section on release 1.0.1 records the same runs on its rebuilt layouts, and the last section the runs of release 1.0.2, with random start states and reset windows.
 
 No run passed. The scan shift passes in all four runs. Every functional run reports unknown values at output ports and registers that have no reset. Beyond those, the slow corner shows three kinds of failure: ``out_data`` registers that take a FIFO slot while the core writes it, registers without reset that take the core reset's assertion too late, and a memory test read that the bench samples before the port has settled.
 
@@ -273,3 +273,65 @@ The bench's verdict was reached in every run, and it was ``BENCH PASS`` in every
 - The same lead sweep in the RTL bench, a probe that is not kept, failed 61 of its 224 runs with ``out_valid still high 1000 clk_out edges into the core reset``, reported within 5 ns of the assertion. In every failing run the two leads differ by 2 ns or more, beyond the difference in any view (1.4 ns at slow), so it points to the bench's count of edges into a core reset. It is listed as a bench weakness and not traced.
 
 The scan shift passed in all four runs, with all eight chains right.
+
+Release 1.0.2: random starts and reset windows
+----------------------------------------------
+
+The runs of release 1.0.2 start from random values instead of X, and they window the timing checks that an asynchronous core-reset assertion reaches. They ran on the layouts of the working clone (``release_1_0_2.rst``), whose netlists and sign-off parasitics are those of the release clone: the sha256 of both steppings' ``6_final.v`` and of their slow and fast SPEF files, without the date line, agree between the clones.
+
+Start states
+~~~~~~~~~~~~
+
+The run-time copy of the cell models puts a hold in front of every register's flip-flop primitive, and a routine of ``annotate.c`` loads each register (all 6,169 are ``sg13g2_sdfrbpq``) and every bit of the ten memories from a value that the seed, the cell name and the bit give. Clock and data are held until both reset pins have first been asserted, about 9.7 ns into the run. From then on an X at any register output, clock pin or output port fails the run. Seeds 1 and 2 were run, and every verdict line names its seed. ``make gatesim-sdf-start-negative`` leaves ``erasure_store.arrival_queue`` at X and must fail, and it did::
+
+  FAIL gatesim_sdf: A slow workload seed 1: start values for 6057 registers and 10 memories, of 6169 and 10; stopped at 3000 ns before the bench's verdict; 276 unknown values (first erasure_store.arrival_queue_row[9]$_DFFE_PN_ Q register at 9.663 ns)
+
+Reset windows
+~~~~~~~~~~~~~
+
+``rst_core_n`` and ``rst_out_n`` are asserted at any time (interface, Resets), so the first edge after an assertion can catch a register without reset or a memory enable in the middle of a change. Two classes are listed in ``scripts/gatesim_sdf/reset_classes.txt``, and their checks are off only in a window after each assertion of ``rst_core_n``.
+
+=================  =============================================  ======================================================================
+class              pins                                           why no specified result depends on it
+=================  =============================================  ======================================================================
+``core_unreset``   ``D`` and ``SCD`` of the 4,804 registers       the assertion drops every frame in the block, and these registers hold
+                   without reset on ``clk_core``                  only data, addresses and flags of dropped frames, each loaded again
+                                                                  before a result reads it
+``macro_enables``  ``A_MEN``, ``A_REN``, ``B_MEN``, ``B_WEN`` of  their launch registers clear with the assertion against the macro
+                   the banks and ``A_WEN`` of the flag macros,    clock, and the macros' contents after a core reset are not specified
+                   42 pins                                        (DR-20)
+=================  =============================================  ======================================================================
+
+The window opens at the assertion at the pin and lasts the reset's latency plus one period of its clock. The latency is the longest path in the corner's SDF from the port through the reset synchronizer's last stage to any ``RESET_B`` pin::
+
+  slow: rst_core_n window 10.528 ns = reset latency 3.386 ns (1296 RESET_B pins, the latest row_solver.started[0]$_DFFE_PN0P_, through core_reset.stage[1]$_DFF_PN0_) + clk_core period 7.1428 ns, from the assertion at the pin
+  slow: rst_out_n window 10.721 ns = reset latency 2.721 ns (37 RESET_B pins, the latest output_unit.read_pointer_next[0]$_DFFE_PN1P_, through out_reset.stage[1]$_DFF_PN0_) + clk_out period 8.0000 ns, from the assertion at the pin
+  fast: rst_core_n window 8.471 ns = reset latency 1.329 ns (1296 RESET_B pins, the latest frame_store.fs2.a_enable$_DFF_PN0_, through core_reset.stage[1]$_DFF_PN0_) + clk_core period 7.1428 ns, from the assertion at the pin
+
+No class is listed for ``rst_out_n``, since nothing took a violation after an output reset. A violation outside a window, or at any other pin, fails the run. The masked checks lay 3.27 to 3.40 ns after their assertion, 61 to 67 of them in a slow ``core_reset`` run and 3 in a slow ``bist`` run, none at the fast corner, and the worst margin was -482 ps at ``ef0`` ``B_MEN``. ``make gatesim-sdf-window-negative`` opens every window one length late on release 1.0.1's stepping A and must fail, and it did::
+
+  violation frame_store.fs5.macro B_MEN setup at 17860.836 ns, margin -0.1340 ns, class macro_enables outside its window
+  window negative run passed: a class's violation outside its window failed
+
+A masked violation does not make the register unknown in the simulation, which goes on with the clean value.
+
+The link drop at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first runs of ``core_reset`` failed at the slow corner with both seeds, on the bench's placement of the third link drop::
+
+  FAIL A slow core_reset seed 1: simulated 96303 ns, 1829 s, violations 0, unknowns 0, masked 61; bench: 1 errors, the first: error: 65438.390 ns: link drop 3: out_valid still high after clk_out edge 8180
+
+The bench had asserted ``rst_core_n`` 6.7 ns after a ``clk_out`` edge. ``output_unit.core_reset_sync`` samples the core's reset after the reset synchronizer and six tree buffers, 2.64 ns after the pin in a probe run, so the next ``clk_out`` edge missed it and ``out_valid`` fell one edge later than the bench expected. The design met the interface, and ``out_data``, ``out_first`` and ``out_last`` held at that drop. The bench now ends its window earlier by the reset latency, which the driver passes as ``+reset_latency_ns`` (1cdc8e9, 081e865). The slow ``core_reset`` runs of both steppings then passed with both seeds.
+
+Results
+~~~~~~~
+
+Every run below annotated all delays, started from its seed, and ended with no unknown value and no violation outside a window. ``linerate`` and ``heavy`` were cut to 6 of 12 and 3 of 19 frames. Runs marked with a dagger ran before the bench change above.
+
+GLS_TABLE
+
+In the fast ``core_reset`` runs of both steppings, ``out_data`` no longer changes while ``out_valid`` is low, where release 1.0.1 failed (DR-27). The workload runs give ``frame_cycles`` of 582 at slow and 583 at fast, and the scan shift checked every chain with no wrong bit.
+
+GLS_NOTRUN
+
