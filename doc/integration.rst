@@ -6,7 +6,7 @@ Delavan-PCD is delivered as one hardened block. The chip carries four instances,
 Hand-off views
 --------------
 
-``make views`` writes stepping A's views into ``build/delavan/views``, and ``make views-b`` writes stepping B's into ``build/delavan_b/views``, each from its own signed-off database. Stepping B's views are written with its own constraints, ``eco/stepping_b/func.sdc`` and ``eco/stepping_b/shift.sdc``, which take stepping A's and raise the hold uncertainty to 60 ps and lower the maximum transition to 0.8 ns. The two steppings have the same pins, outline and clock tree. In release 1.0.1 their LEF abstracts are identical, but their Liberty views, netlists and parasitics differ, and must not be mixed.
+``make views`` writes stepping A's views into ``build/delavan/views``, and ``make views-b`` writes stepping B's into ``build/delavan_b/views``, each from its own signed-off database. Stepping B's views are written with its own constraints, ``eco/stepping_b/func.sdc`` and ``eco/stepping_b/shift.sdc``, which take stepping A's and raise the hold uncertainty to 60 ps and lower the maximum transition to 0.8 ns. The two steppings have the same pins, outline and clock tree. In releases 1.0.1 and 1.0.2 their LEF abstracts are identical, but their Liberty views, netlists and parasitics differ, and must not be mixed.
 
 ==================  ============================================================================
 view                file
@@ -47,17 +47,17 @@ scan, in shift                      25 MHz                     40% of the period
 
 ``clk_core`` and ``clk_out`` must stay asynchronous to each other. Both resets may be asserted at any time and must be released cleanly, since each is released through the block's own synchronizer. ``scan_mode`` must be held low in function.
 
-The chip balances its own tree against the insertion delays below, from each clock pin to the registers' and macros' clock pins. They come from the clock latency reports of the release 1.0.1 views, without on-chip variation and for a sharp edge at the pin, so the chip adds its own driver's delay into the pin capacitance. The capacitance is that of the Liberty view at each corner, the pin's wire and its first buffers. These figures leave out the sg13g2_buf_4 that the block's constraints put on each clock pin, about 0.2 ns on ``clk_core`` at the slow corner, which the block's own clock-tree check includes in its insertion delay (2.771 ns for stepping A of release 1.0.1).
+The chip balances its own tree against the insertion delays below, from each clock pin to the registers' and macros' clock pins. They come from the clock latency reports of the release 1.0.2 views, without on-chip variation and for a sharp edge at the pin, so the chip adds its own driver's delay into the pin capacitance. The capacitance is that of the Liberty view at each corner, the pin's wire and its first buffers. These figures leave out the sg13g2_buf_4 that the block's constraints put on each clock pin, about 0.2 ns on ``clk_core`` at the slow corner, which the block's own clock-tree check includes in its insertion delay (2.771 ns for stepping A of release 1.0.2).
 
 =========  ========  ================  ================  ================  ================
 clock      corner    stepping A (ns)   stepping B (ns)   skew A, B (ns)    pin capacitance
 =========  ========  ================  ================  ================  ================
-clk_core   slow      2.048 to 2.550    2.059 to 2.575    0.502, 0.516      115 fF
-clk_core   typical   1.288 to 1.641    1.294 to 1.658    0.354, 0.364      106 fF
-clk_core   fast      0.867 to 1.130    0.871 to 1.141    0.262, 0.270      96 fF
-clk_out    slow      0.792 to 0.936    0.797 to 0.906    0.144, 0.109      74 fF
-clk_out    typical   0.504 to 0.597    0.506 to 0.572    0.093, 0.066      67 fF
-clk_out    fast      0.349 to 0.410    0.350 to 0.391    0.061, 0.041      61 fF
+clk_core   slow      2.048 to 2.550    2.053 to 2.574    0.502, 0.521      115 fF
+clk_core   typical   1.288 to 1.641    1.292 to 1.658    0.354, 0.367      106 fF
+clk_core   fast      0.867 to 1.130    0.871 to 1.142    0.262, 0.271      96 fF
+clk_out    slow      0.792 to 0.936    0.793 to 0.904    0.144, 0.111      74 fF
+clk_out    typical   0.504 to 0.597    0.504 to 0.570    0.093, 0.066      67 fF
+clk_out    fast      0.349 to 0.410    0.349 to 0.390    0.061, 0.041      61 fF
 =========  ========  ================  ================  ================  ================
 
 Views read back

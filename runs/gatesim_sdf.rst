@@ -327,11 +327,54 @@ The bench had asserted ``rst_core_n`` 6.7 ns after a ``clk_out`` edge. ``output_
 Results
 ~~~~~~~
 
-Every run below annotated all delays, started from its seed, and ended with no unknown value and no violation outside a window. ``linerate`` and ``heavy`` were cut to 6 of 12 and 3 of 19 frames. Runs marked with a dagger ran before the bench change above.
+Every run below annotated all delays, started from its seed, and ended with no unknown value and no violation outside a window. ``linerate`` and ``heavy`` were cut to 6 of 12 and 3 of 19 frames. Runs marked † ran before the bench change above, and each entry gives the wall time and the number of masked checks.
 
-GLS_TABLE
+========  ======  ================  =====================================================  =====================================================
+stepping  corner  run               seed 1                                                 seed 2
+========  ======  ================  =====================================================  =====================================================
+A         slow    ``workload``      PASS (889 s)                                           PASS (906 s)
+A         slow    ``config``        PASS (740 s)                                           PASS (672 s)
+A         slow    ``dr2``           PASS (581 s)                                           PASS (690 s)
+A         slow    ``erasures``      PASS (486 s)                                           PASS (557 s)
+A         slow    ``backpressure``  PASS (2,691 s)                                         PASS (3,091 s)
+A         slow    ``core_reset``    FAIL† (1,829 s, 61 masked), PASS (2,584 s, 67 masked)  FAIL† (1,835 s, 61 masked), PASS (2,495 s, 67 masked)
+A         slow    ``out_reset``     PASS (1,155 s)                                         PASS (1,223 s)
+A         slow    ``bist``          PASS (3,159 s, 3 masked)                               PASS (3,696 s, 3 masked)
+A         slow    ``scan_shift``    PASS (661 s)                                           PASS (751 s)
+A         slow    ``linerate``      PASS (1,106 s)                                         not run
+A         slow    ``heavy``         PASS (618 s)                                           not run
+A         fast    ``workload``      PASS (908 s)                                           PASS (890 s)
+A         fast    ``config``        PASS (760 s)                                           PASS (623 s)
+A         fast    ``dr2``           PASS (568 s)                                           PASS (647 s)
+A         fast    ``erasures``      PASS (451 s)                                           PASS (442 s)
+A         fast    ``backpressure``  PASS (2,702 s)                                         PASS (3,032 s)
+A         fast    ``core_reset``    PASS† (1,884 s)                                        PASS† (1,805 s)
+A         fast    ``out_reset``     PASS (1,176 s)                                         PASS (1,256 s)
+A         fast    ``bist``          PASS (3,177 s)                                         PASS (4,167 s)
+A         fast    ``scan_shift``    PASS (643 s)                                           PASS (735 s)
+A         fast    ``linerate``      PASS (1,066 s)                                         not run
+A         fast    ``heavy``         PASS (676 s)                                           not run
+B         slow    ``workload``      PASS (851 s)                                           not run
+B         slow    ``config``        PASS (620 s)                                           not run
+B         slow    ``dr2``           PASS (526 s)                                           not run
+B         slow    ``erasures``      PASS (447 s)                                           not run
+B         slow    ``backpressure``  B_LONG_slow_backpressure                               not run
+B         slow    ``core_reset``    PASS (2,228 s, 56 masked)                              PASS (2,274 s, 56 masked)
+B         slow    ``out_reset``     PASS (1,048 s)                                         not run
+B         slow    ``bist``          B_LONG_slow_bist                                       not run
+B         slow    ``scan_shift``    PASS (528 s)                                           not run
+B         fast    ``workload``      PASS (843 s)                                           not run
+B         fast    ``config``        PASS (639 s)                                           not run
+B         fast    ``dr2``           PASS (541 s)                                           not run
+B         fast    ``erasures``      PASS (437 s)                                           not run
+B         fast    ``backpressure``  B_LONG_fast_backpressure                               not run
+B         fast    ``core_reset``    PASS† (2,526 s)                                        not run
+B         fast    ``out_reset``     PASS (1,058 s)                                         not run
+B         fast    ``bist``          B_LONG_fast_bist                                       not run
+B         fast    ``scan_shift``    PASS (521 s)                                           not run
+========  ======  ================  =====================================================  =====================================================
 
 In the fast ``core_reset`` runs of both steppings, ``out_data`` no longer changes while ``out_valid`` is low, where release 1.0.1 failed (DR-27). The workload runs give ``frame_cycles`` of 582 at slow and 583 at fast, and the scan shift checked every chain with no wrong bit.
 
-GLS_NOTRUN
+Not run: seed 2 on stepping B apart from the slow ``core_reset``, seed 2 of ``linerate`` and ``heavy``, the typical corner, and the ``limits`` and ``solve`` runs, for lack of machine time. Stepping B's ``backpressure`` and ``bist`` at both corners, seed 1, had not finished when this record was written, so they are listed as not run. The runs of release 1.0.1's layouts with the new bench were stopped to give the machine to the release 1.0.2 layouts, and none of their verdicts is claimed. Clock edges before both resets are first asserted (about 9.7 ns) are not simulated. That registers without reset are loaded again before a result reads them rests on the two seeds giving the same results, not on a proof.
 

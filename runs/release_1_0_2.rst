@@ -165,3 +165,30 @@ frozen count                                3 added               1,024 of 1,681
 mutants, all and control                    96.7%, 75%            96.7%, 75%
 coverage, lines and branches                92.3%, 96.7%          92.3%, 96.7%
 ==========================================  ====================  ====================
+
+The views of both steppings were written beside the sign-off runs, and the two release runs then ran side by side. Both report ``release`` true with nothing open or not run::
+
+  signoff run signoff/delavan.toml --release --out build/signoff/delavan_release -j 8
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS delavan: 31 passed; not applicable: rebuilt, levels, faults
+  signoff run signoff/delavan_b.toml --release --out build/signoff/delavan_b_release -j 8
+  SIGNOFF PASS delavan_b: 31 passed; not applicable: rebuilt, levels, faults
+
+As at every release of over 10,000 cells, the drc check left out the kit's extra rules and density in the release runs. ``make readback`` and ``make readback-b`` ended the command, each with ``PASS readback: every port within 20 ps at slow, fast`` and a largest gap of one bit of 3.7 ps. ``make readback-negative`` was run in the working clone on the same views and failed the slow view at the fast corner, as it must. The whole command took 3 hours 23 minutes, from 20:56 to 00:19.
+
+Gate-level runs with delays
+---------------------------
+
+``gatesim_sdf.rst`` records the runs. They start every register and memory from random values of seeds 1 and 2, fail on any unknown value after the start, and switch off the checks of two classes of pins in a window after each core-reset assertion. The slow ``core_reset`` runs first failed on the bench's placement of the third link drop, since the assertion reaches the output side through the reset tree. The bench now allows for the reset latency, and the runs passed. The fast ``core_reset`` runs of both steppings show the fix of DR-27.
+
+Stepping A ran all nine runs at both corners with both seeds, and ``linerate`` and ``heavy``, cut short, with seed 1. Every run passed, the slow ``core_reset`` runs after the bench change. Stepping B ran seven of the nine runs at both corners with seed 1, and the slow ``core_reset`` with seed 2 too, and every one passed. Its ``backpressure`` and ``bist`` runs had not finished when this record was written. The runs used the working clone's layouts, whose netlists and parasitics equal the release clone's.
+
+Not run or not checked
+----------------------
+
+- The DRC of the kit's SRAMs inside, the kit's density rules and the extra rules in the release runs, as in earlier releases.
+- Release 1.0.1's stepping B was not rebuilt, and release 1.0.1's DEF was not kept, so the rebuilt start was compared by its figures and its record alone.
+- The gate-level runs on release 1.0.1's RTL with the new bench were not run with delays. The RTL bench showed the case failing there.
+- The typical corner in the gate-level runs, and the ``limits`` and ``solve`` runs.
+- The scratch Verilator build and the old-RTL configuration that showed the bench case failing are not kept.

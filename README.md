@@ -6,7 +6,7 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 ## Status
 
-Release 1.0.2 is signed off, at commit 454d82e. It takes the fix of DR-27 into release 1.0.1's stepping A as a functional ECO and redoes stepping B on the result. A clean clone at 454d82e, with an empty build folder and the locked limits beside it, ran `make -j2 release THREADS=8 SIGNOFF_ARGS=--record` as one command. Each stepping's `--record` run and its release run end in SIGNOFF PASS, and `make checks checks-b` and the views' read-back passed. `runs/release_1_0_2.rst` records the runs, and the figures below come from them.
+Release 1.0.2 is signed off, at commit 454d82e. It takes the fix of DR-27 into release 1.0.1's stepping A as a functional ECO and redoes stepping B on the result. A clean clone at 454d82e, with an empty build folder and the locked limits beside it, ran `make -j2 release THREADS=8 SIGNOFF_ARGS=--record` as one command. Each stepping's `--record` run and its release run end in SIGNOFF PASS, and `make checks checks-b` and the views' read-back passed. `runs/release_1_0_2.rst` records the runs, and the figures below come from them. Later commits change only the records, the gate-level scripts and the bench's link-drop window under a plusarg that the RTL runs leave at zero.
 
 The output unit now loads `out_data` only while the output link holds, and clears `out_first` and `out_last` while it is down (f90187e). Run `core_reset` places three link drops against `clk_out` with a word waiting in the FIFO, so it fails on release 1.0.1's output unit and passes on the fix. Three `sg13g2_nor2b_1` gates (`eco/functional`) carry the change into release 1.0.1's routed database. They take fill sites, move no cell, and leave every slack, slew, power and drop figure of release 1.0.1 as it was. Stepping A's sign-off compares the layout with release 1.0.1's database (`[frozen]`: ports, clock tree, placement, pins, pin order and outline) and with the synthesis of the fixed RTL (`equiv`), and a goal holds the cells that the ECO adds, resizes and moves to 10.
 
@@ -20,7 +20,7 @@ Closed in release 1.0.2:
 - The gate-level runs with delays start every register and memory from random values of a named seed, count any unknown value after the start as a failure, and window the timing checks that an asynchronous core-reset assertion reaches (`runs/gatesim_sdf.rst`).
 
 Open:
-- GATESIM_STATUS
+- Gate-level runs with delays: stepping A passed all nine runs at both corners with seeds 1 and 2, and stepping B seven of them with seed 1. Stepping B's `backpressure` and `bist`, the second seed on stepping B, the typical corner and the `limits` and `solve` runs were not run to a verdict (`runs/gatesim_sdf.rst`). That registers without reset are loaded again before a result reads them rests on two seeds, not on a proof.
 - DRC inside the kit's SRAMs, which sign-off reads as black boxes, and the kit's density rules, since the block has no fill.
 - The Metal1 rails along the macros' halo edges have no via stack over the macros and carry the worst static drop (0.481%, within the block's 1%). Stacks there need a new power grid and layout, which were left for a later release.
 
@@ -87,7 +87,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus V
 | `make views-b` | the same views of stepping B, from its database and constraints |
 | `make release` | `make signoff`, the views of both steppings, then each sign-off run with `--release` (run it as `make -j2 release`) |
 | `make readback`, `make readback-b` | each stepping's views read back in chip-level timing and compared with the flat block at slow and fast |
-| `make gatesim-sdf`, `make gatesim-sdf-b` | the bench on each stepping's routed netlist with SDF delays from sign-off's parasitics, with the project's own timing checks |
+| `make gatesim-sdf`, `make gatesim-sdf-b` | the bench on each stepping's routed netlist with SDF delays from sign-off's parasitics, from random start states of the seeds in `GATESIM_SDF_SEEDS`, with the project's own timing checks and reset windows |
+| `make gatesim-sdf-negative`, `make gatesim-sdf-start-negative`, `make gatesim-sdf-window-negative` | the gate-level checks on bad inputs, each of which must fail: a short clock period, a register group left unknown at the start, and reset windows opened late |
 | `make power-sources` | writes the sign-off feed points of both configurations from the chip's strap pitch |
 | `make checks` | the project's own checks on the routed database: four-state netlist run, scan shift through every chain, clock trees, hold-buffer share, utilization and the stepping B counts |
 | `python3 model/check_model.py` | self-test of the reference model |
