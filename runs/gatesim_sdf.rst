@@ -358,23 +358,23 @@ B         slow    ``workload``      PASS (851 s)                                
 B         slow    ``config``        PASS (620 s)                                           not run
 B         slow    ``dr2``           PASS (526 s)                                           not run
 B         slow    ``erasures``      PASS (447 s)                                           not run
-B         slow    ``backpressure``  B_LONG_slow_backpressure                               not run
+B         slow    ``backpressure``  PASS (2,214 s)                                         not run
 B         slow    ``core_reset``    PASS (2,228 s, 56 masked)                              PASS (2,274 s, 56 masked)
 B         slow    ``out_reset``     PASS (1,048 s)                                         not run
-B         slow    ``bist``          B_LONG_slow_bist                                       not run
+B         slow    ``bist``          PASS (2,787 s, 3 masked)                               not run
 B         slow    ``scan_shift``    PASS (528 s)                                           not run
 B         fast    ``workload``      PASS (843 s)                                           not run
 B         fast    ``config``        PASS (639 s)                                           not run
 B         fast    ``dr2``           PASS (541 s)                                           not run
 B         fast    ``erasures``      PASS (437 s)                                           not run
-B         fast    ``backpressure``  B_LONG_fast_backpressure                               not run
+B         fast    ``backpressure``  PASS (2,246 s)                                         not run
 B         fast    ``core_reset``    PASS† (2,526 s)                                        not run
 B         fast    ``out_reset``     PASS (1,058 s)                                         not run
-B         fast    ``bist``          B_LONG_fast_bist                                       not run
+B         fast    ``bist``          PASS (2,919 s)                                         not run
 B         fast    ``scan_shift``    PASS (521 s)                                           not run
 ========  ======  ================  =====================================================  =====================================================
 
 In the fast ``core_reset`` runs of both steppings, ``out_data`` no longer changes while ``out_valid`` is low, where release 1.0.1 failed (DR-27). The workload runs give ``frame_cycles`` of 582 at slow and 583 at fast, and the scan shift checked every chain with no wrong bit.
 
-Not run: seed 2 on stepping B apart from the slow ``core_reset``, seed 2 of ``linerate`` and ``heavy``, the typical corner, and the ``limits`` and ``solve`` runs, for lack of machine time. Stepping B's ``backpressure`` and ``bist`` at both corners, seed 1, had not finished when this record was written, so they are listed as not run. The runs of release 1.0.1's layouts with the new bench were stopped to give the machine to the release 1.0.2 layouts, and none of their verdicts is claimed. Clock edges before both resets are first asserted (about 9.7 ns) are not simulated. That registers without reset are loaded again before a result reads them rests on the two seeds giving the same results, not on a proof.
+Not run: seed 2 on stepping B apart from the slow ``core_reset``, seed 2 of ``linerate`` and ``heavy``, the typical corner, and the ``limits`` and ``solve`` runs, for lack of machine time. The runs of release 1.0.1's layouts with the new bench were stopped to give the machine to the release 1.0.2 layouts, and none of their verdicts is claimed. Clock edges before both resets are first asserted (about 9.7 ns) are not simulated. That registers without reset are loaded again before a result reads them rests on the two seeds giving the same results, not on a proof.
 

@@ -20,7 +20,7 @@ Closed in release 1.0.2:
 - The gate-level runs with delays start every register and memory from random values of a named seed, count any unknown value after the start as a failure, and window the timing checks that an asynchronous core-reset assertion reaches (`runs/gatesim_sdf.rst`).
 
 Open:
-- Gate-level runs with delays: stepping A passed all nine runs at both corners with seeds 1 and 2, and stepping B seven of them with seed 1. Stepping B's `backpressure` and `bist`, the second seed on stepping B, the typical corner and the `limits` and `solve` runs were not run to a verdict (`runs/gatesim_sdf.rst`). That registers without reset are loaded again before a result reads them rests on two seeds, not on a proof.
+- Gate-level runs with delays: every run passed, stepping A's nine runs at both corners with seeds 1 and 2 and stepping B's with seed 1. The second seed on stepping B (apart from the slow `core_reset`), the typical corner and the `limits` and `solve` runs were not run (`runs/gatesim_sdf.rst`). That registers without reset are loaded again before a result reads them rests on two seeds, not on a proof.
 - DRC inside the kit's SRAMs, which sign-off reads as black boxes, and the kit's density rules, since the block has no fill.
 - The Metal1 rails along the macros' halo edges have no via stack over the macros and carry the worst static drop (0.481%, within the block's 1%). Stacks there need a new power grid and layout, which were left for a later release.
 
