@@ -149,6 +149,15 @@ module delavan
   always_ff @(posedge clk_core)
     if (test_granted || |return_pending) return_select <= {return_select[2:1], test_select};
 
+  // a mask read returns the mask of its own cycle, since a write can follow it on the next edge
+  logic [3:1][31:0] return_mask;
+
+  always_ff @(posedge clk_core) begin
+    if (test_read && test_select == 4'd10) return_mask[1] <= test_mask;
+    if (return_pending[1]) return_mask[2] <= return_mask[1];
+    if (return_pending[2]) return_mask[3] <= return_mask[2];
+  end
+
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       bist_rdata <= 32'h0000_0000;
@@ -158,7 +167,7 @@ module delavan
           bist_rdata <= {16'h0000, bank_data[return_select[3][2:0]]};
         4'd8, 4'd11: bist_rdata <= flag_data[0];
         4'd9, 4'd12: bist_rdata <= flag_data[1];
-        4'd10: bist_rdata <= test_mask;
+        4'd10: bist_rdata <= return_mask[3];
         default: bist_rdata <= 32'h0000_0000;
       endcase
     end

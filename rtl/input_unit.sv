@@ -150,7 +150,7 @@ module input_unit
   assign frame_written = skid_pop & skid_beat[skid_head] == 8'd255;
   assign written_slot = skid_slot[skid_head];
 
-  // ready for the beat after next, two beats may still arrive
+  // ready for the beat after next
   logic       in_frame_next;
   logic [7:0] beat_count_next;
   logic       header_open;
@@ -170,9 +170,14 @@ module input_unit
     end
   end
 
+  // the last data beat can be on its way only if in_ready is high now, so with in_ready low it
+  // must still be taken, and the header gate applies only after a cycle that may have taken it
+  logic last_beat_taken;
+
+  assign last_beat_taken = beat_count_next == 8'd255 & in_ready;
   assign header_open = ~hold & ~slot_busy[next_slot] & macro_clean[next_slot[0]];
   assign space = 4'(skid_count_next) + 4'(in_ready) + 4'd1 <= 4'(SKID_DEPTH);
-  assign ready_next = space & ((in_frame_next & beat_count_next != 8'd255) | header_open);
+  assign ready_next = space & ((in_frame_next & ~last_beat_taken) | header_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) in_ready <= 1'b0;

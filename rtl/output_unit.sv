@@ -47,7 +47,11 @@ module output_unit
 
   // core side of the link
   logic       out_alive;
+  logic [1:0] out_state_core;
+  logic [1:0] out_state_last;
+  logic       out_idle_steady;
   logic       out_acknowledge_core;
+  logic       out_armed_core;
   logic       core_request;
   logic [1:0] link;
   logic       link_run;
@@ -58,6 +62,7 @@ module output_unit
   localparam logic [1:0] LINK_RUN = 2'd2;
 
   logic out_acknowledge;
+  logic out_armed;
 
   sync_2ff out_reset_sync (
     .clk  (clk_core),
@@ -66,16 +71,27 @@ module output_unit
     .q    (out_alive)
   );
 
-  sync_2ff acknowledge_sync (
+  // the output side's state changes one bit at a time except at its reset, so a value held for
+  // two cycles is never a mix of two states
+  sync_2ff #(.WIDTH(2)) out_state_sync (
     .clk  (clk_core),
     .rst_n(rst_core_n),
-    .d    (out_acknowledge),
-    .q    (out_acknowledge_core)
+    .d    ({out_acknowledge, out_armed}),
+    .q    (out_state_core)
   );
 
-  assign link_run = link == LINK_RUN;
-  assign flush = link_run & ~(out_alive & out_acknowledge_core);
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) out_state_last <= 2'b00;
+    else out_state_last <= out_state_core;
+  end
 
+  assign {out_acknowledge_core, out_armed_core} = out_state_core;
+  assign out_idle_steady = out_state_core == 2'b01 & out_state_last == 2'b01;
+  assign link_run = link == LINK_RUN;
+  assign flush = link_run & ~(out_alive & out_acknowledge_core & out_armed_core);
+
+  // four-phase link: the request rises only once the output side shows that it saw it low, and
+  // falls when the output side stops acknowledging or shows a reset of its own
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       link <= LINK_IDLE;
@@ -83,12 +99,12 @@ module output_unit
     end else begin
       case (link)
         LINK_IDLE:
-          if (out_alive && !out_acknowledge_core) begin
+          if (out_alive && out_idle_steady) begin
             link <= LINK_REQUEST;
             core_request <= 1'b1;
           end
         LINK_REQUEST:
-          if (!out_alive) begin
+          if (!out_alive || !out_armed_core) begin
             link <= LINK_IDLE;
             core_request <= 1'b0;
           end else if (out_acknowledge_core) begin
@@ -103,7 +119,7 @@ module output_unit
     end
   end
 
-  // write pointer and the read pointer seen by the core
+  // pointers
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
   logic [3:0] read_gray_synced;
@@ -128,6 +144,8 @@ module output_unit
   end
   assign fill = write_pointer - read_pointer_core;
 
+  // a flush clears the pointer while the output side is not acknowledging, and the output side
+  // acknowledges again only after a new request, long after the cleared pointer has settled
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_pointer <= 4'd0;
@@ -271,7 +289,8 @@ module output_unit
     .q    (core_alive)
   );
 
-  sync_2ff request_sync (
+  // the request synchronizer resets high, so only a sample of the request counts as low
+  sync_2ff #(.RESET_VALUE(1'b1)) request_sync (
     .clk  (clk_out),
     .rst_n(rst_out_n),
     .d    (core_request),
@@ -291,7 +310,15 @@ module output_unit
     else write_gray_out <= write_gray_synced;
   end
 
-  assign link_ok = core_alive & core_request_out;
+  // armed once a low request is seen after this side's reset and the core's, so a request
+  // raised before either reset is never acknowledged
+  always_ff @(posedge clk_out or negedge rst_out_n) begin
+    if (!rst_out_n) out_armed <= 1'b0;
+    else if (!core_alive) out_armed <= 1'b0;
+    else if (!core_request_out) out_armed <= 1'b1;
+  end
+
+  assign link_ok = core_alive & core_request_out & out_armed;
   assign take = ~out_valid | out_ready;
 
   // every choice is computed from registers, so out_ready only selects

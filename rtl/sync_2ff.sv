@@ -1,5 +1,6 @@
 module sync_2ff #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,8 +12,8 @@ module sync_2ff #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage <= '0;
-      q <= '0;
+      stage <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       stage <= d;
       q <= stage;

@@ -29,6 +29,9 @@ module delavan_tb;
   localparam int LINK_SYNC_STAGES = 2;
   localparam real LINK_MARGIN = 1.0;
   localparam real LINK_WINDOW = 1.0;
+  localparam int OUT_PULSES = 40;
+  localparam int PULSE_WIDTHS = 8;
+  localparam int PULSE_PHASES = 8;
 
   localparam int PACE_FULL = 0;
   localparam int PACE_RANDOM = 1;
@@ -156,6 +159,8 @@ module delavan_tb;
   bit     line_failed = 1'b0;
   int     input_stall = 0;
   int     input_stall_max = 0;
+  int     frame_ready_low = 0;
+  int     frame_ready_low_max = 0;
   bit     clear_watch = 1'b0;
   longint clear_from = 0;
   longint clear_min = CLEAR_MIN;
@@ -191,6 +196,8 @@ module delavan_tb;
   int          out_reset_left = 0;
   int          out_reset_count = 0;
   longint      out_reset_release = 0;
+  real         out_rise_time = 0.0;
+  real         out_step_time = 0.0;
   bit          out_valid_seen = 1'b0;
   bit          out_first_seen = 1'b0;
   bit          out_last_seen = 1'b0;
@@ -211,6 +218,15 @@ module delavan_tb;
   int          stall_left = 0;
   int          long_stall_left = 0;
   int          long_stalls_done = 0;
+
+  // short output reset pulses
+  int          out_pulses_started = 0;
+  int          out_pulses_done = 0;
+  int          out_pulse_frames_mark = 0;
+  bit          out_pulse_wanted = 1'b0;
+  bit          out_pulse_pending = 1'b0;
+  bit          out_pulse_step = 1'b0;
+  bit          first_after_reset = 1'b0;
 
   // placed link drops
   int          link_drops_started = 0;
@@ -271,6 +287,7 @@ module delavan_tb;
     if (out_lead > 0.0) #(out_lead);
     out_cycle = out_cycle + 1;
     out_edge_core_cycle = core_cycle;
+    out_rise_time = $realtime;
     core_resets_seen = core_reset_count;
     if (core_reset_edges < 1000) core_reset_edges = core_reset_edges + 1;
   end
@@ -320,6 +337,14 @@ module delavan_tb;
       in_ready_seen = 1'b0;
       bist_ready_seen = 1'b0;
     end
+
+    // inside a frame in_ready is low for single cycles only
+    if (rst_core_n && data_left > 0 && !in_ready_seen) frame_ready_low++;
+    else frame_ready_low = 0;
+    if (frame_ready_low == 2)
+      core_error($sformatf("in_ready low for more than one cycle with %0d data beats of frame %0d to come", data_left,
+                           accepted_frame[accepted_total - 1]));
+    if (frame_ready_low > frame_ready_low_max) frame_ready_low_max = frame_ready_low;
   endtask
 
   // a write-back stall on a stream at full rate drops in_ready for one cycle, once every four
@@ -616,6 +641,17 @@ module delavan_tb;
 
     if (transfer) take_beat();
 
+    // a pulse between the last step and the rising edge stopped that edge's transfer
+    out_pulse_step = out_pulse_pending;
+    if (out_pulse_pending) begin
+      out_pulse_pending = 1'b0;
+      out_pulses_done++;
+      abandon_frame("output reset pulse");
+      out_pulse_frames_mark = out_next;
+      skip_allowed = 1'b0;
+      first_after_reset = 1'b1;
+    end
+
     if (out_reset_count > 0 && core_reset_count > 0) out_checks();
     if (link_drop_edge >= 0) link_drop_checks();
 
@@ -630,6 +666,7 @@ module delavan_tb;
     out_last_seen = out_last;
     out_data_seen = out_data;
     if (!rst_out_n) out_valid_seen = 1'b0;
+    out_step_time = $realtime;
   endtask
 
   task automatic assert_out_reset(input int cycles);
@@ -644,6 +681,7 @@ module delavan_tb;
       else skip_allowed = 1'b1;
       abandon_frame("output reset");
     end
+    first_after_reset = 1'b1;
     out_valid_seen = 1'b0;
   endtask
 
@@ -652,6 +690,10 @@ module delavan_tb;
       if (out_reset_count == 1 && out_next == 2 && out_beat == 60) assert_out_reset(4);
       else if (out_reset_count == 2 && frames_checked >= 5 && idle_cycles >= 20 && out_cycle - out_reset_release > 50)
         assert_out_reset(3);
+      else if (out_reset_count == 3 && !out_pulse_wanted && !out_pulse_pending && out_pulses_started < OUT_PULSES
+               && out_cycle - out_reset_release > 50 && out_next >= out_pulse_frames_mark
+               && out_beat == 30 + (out_pulses_started * 37) % 90 && out_valid === 1'b1)
+        out_pulse_wanted = 1'b1;
     end
     if (core_reset_test && core_reset_requests == 0 && out_next == 2 && out_beat == 80)
       core_reset_requests++;
@@ -666,6 +708,47 @@ module delavan_tb;
       link_drops_started++;
     end
   endtask
+
+  // rst_out_n pulses of 0.3 ns to a clk_core period, started at a clk_core edge plus a step of
+  // that period, and placed in steps of the clk_out period against the last clk_out edge
+  function automatic real pulse_width(input int pulse);
+    case (pulse % PULSE_WIDTHS)
+      0: return 0.3;
+      PULSE_WIDTHS - 1: return core_period;
+      default: return real'(pulse % PULSE_WIDTHS);
+    endcase
+  endfunction
+
+  initial begin
+    real offset;
+    real width;
+    real phase;
+    real low;
+    int  bin;
+    forever begin
+      wait (out_pulse_wanted);
+      offset = core_period * (real'(out_pulses_started) + 0.5) / real'(OUT_PULSES);
+      width = pulse_width(out_pulses_started);
+      bin = (out_pulses_started * 3 + out_pulses_started / PULSE_WIDTHS) % PULSE_PHASES;
+      low = OUT_PERIOD * real'(bin) / real'(PULSE_PHASES);
+      do begin
+        @(posedge clk_core);
+        if (core_lead > 0.0) #(core_lead);
+        phase = $realtime + offset - out_rise_time;
+        phase = phase - OUT_PERIOD * $floor(phase / OUT_PERIOD);
+      end while (phase < low || phase >= low + OUT_PERIOD / real'(PULSE_PHASES));
+      #(offset);
+      out_pulse_wanted = 1'b0;
+      out_pulses_started++;
+      $display("note: %t: rst_out_n pulse %0d of %.3f ns, %.3f ns after a clk_core edge and %.3f ns after a clk_out edge, at beat %0d",
+               $realtime, out_pulses_started, width, offset, phase, out_beat);
+      if (out_step_time > out_rise_time) out_valid_seen = 1'b0;
+      out_pulse_pending = 1'b1;
+      rst_out_n = 1'b0;
+      #(width);
+      rst_out_n = 1'b1;
+    end
+  end
 
   function automatic int link_drop_beat(input int drop);
     case (drop)
@@ -739,12 +822,12 @@ module delavan_tb;
 
     // out_data_seen is the beat offered or held at the last step, so an edge at which out_valid
     // falls is held to the rule as well
-    if (out_valid === 1'b0 && out_data !== out_data_seen)
+    if (out_valid === 1'b0 && out_data !== out_data_seen && !out_pulse_step)
       out_error($sformatf("out_data changed while out_valid is low: %h to %h", out_data_seen, out_data));
     if (out_valid === 1'b0 && {out_first, out_last} !== 2'b00)
       out_error($sformatf("out_first %b out_last %b while out_valid is low", out_first, out_last));
 
-    exempt = !rst_out_n || !rst_core_n || core_reset_edges <= 6;
+    exempt = !rst_out_n || !rst_core_n || core_reset_edges <= 6 || out_pulse_step;
     if (out_valid_seen && !out_ready && !exempt) begin
       if (out_valid !== 1'b1)
         out_error($sformatf("out_valid fell without a transfer at beat %0d of the output stream", out_beat));
@@ -759,6 +842,10 @@ module delavan_tb;
       out_error($sformatf("out_first at beat %0d of frame %0d", out_beat, out_frame));
       abandon_frame("a new out_first");
     end
+    if (out_beat == 0 && !out_first_seen)
+      out_error($sformatf("first beat%s without out_first: out_data %h", first_after_reset ? " after an output reset" : "",
+                          out_data_seen));
+    first_after_reset = 1'b0;
     if (out_beat == 0) begin
       if (out_next >= accepted_total) begin
         out_error($sformatf("beat outside a frame: out_data %h out_first %b out_last %b", out_data_seen,
@@ -1015,6 +1102,25 @@ module delavan_tb;
     bist_read(4'd3, 8'd7);
     bist_read(4'd12, 8'd200);
 
+    // a read returns the word as of its sampling edge, whatever is written after it
+    for (int target = 0; target < 3; target++)
+      for (int gap = 1; gap <= 3; gap++) begin
+        bist_write(masked_sel[target * 5], 8'(gap * 41), 32'h1234_5678 ^ 32'(gap));
+        bist_read(masked_sel[target * 5], 8'(gap * 41));
+        repeat (gap - 1) @(negedge clk_core);
+        bist_write(masked_sel[target * 5], 8'(gap * 41), 32'h9abc_def0 ^ 32'(gap));
+        repeat (4) @(negedge clk_core);
+      end
+    bist_write(4'd10, 8'd0, 32'h1234_5678);
+    for (int gap = 1; gap <= 3; gap++) begin
+      bist_read(4'd10, 8'd0);
+      repeat (gap - 1) @(negedge clk_core);
+      bist_write(4'd10, 8'd0, 32'h9abc_def0);
+      repeat (4) @(negedge clk_core);
+      bist_write(4'd10, 8'd0, 32'h1234_5678);
+    end
+    bist_write(4'd10, 8'd0, 32'hffff_ffff);
+
     // unused targets
     for (int sel = 13; sel < 16; sel++) begin
       bist_write(4'(sel), 8'd1, 32'hffff_ffff);
@@ -1134,14 +1240,16 @@ module delavan_tb;
     if (core_reset_test && link_drops_placed != LINK_DROPS)
       main_error($sformatf("%0d of %0d link drops placed", link_drops_placed, LINK_DROPS));
     if (out_reset_test && out_reset_count != 3) main_error("output reset triggers did not all fire");
-    if (out_reset_test && (frames_dropped < 1 || frames_dropped > 3))
-      main_error($sformatf("%0d frames dropped at two output resets", frames_dropped));
+    if (out_reset_test && out_pulses_done != OUT_PULSES)
+      main_error($sformatf("%0d of %0d output reset pulses made", out_pulses_done, OUT_PULSES));
+    if (out_reset_test && (frames_dropped < 1 + OUT_PULSES || frames_dropped > 3 + OUT_PULSES))
+      main_error($sformatf("%0d frames dropped at two output resets and %0d pulses", frames_dropped, OUT_PULSES));
     if (out_long_stalls && long_stalls_done != 3) main_error("long output stalls did not all happen");
     if (bist_test && core_reset_count != 2) main_error("the core reset after test access did not happen");
     if (bist_test && bist_reads_checked < 5000)
       main_error($sformatf("only %0d test reads checked", bist_reads_checked));
-    $display("frames: %0d accepted, %0d checked, %0d dropped; longest input stall %0d cycles", accepted_total,
-             frames_checked, frames_dropped, input_stall_max);
+    $display("frames: %0d accepted, %0d checked, %0d dropped; longest input stall %0d cycles, %0d inside a frame",
+             accepted_total, frames_checked, frames_dropped, input_stall_max, frame_ready_low_max);
     if (schedule_check) begin
       $display("schedule: %0d write-back stalls, %0d sweeps joined to the one before", stalls_seen, sweep_joins);
       if (sweep_joins < frame_total / 2)
