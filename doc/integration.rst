@@ -134,7 +134,7 @@ memory test access (``bist_``)      ``clk_core``               half the period
 scan, in shift                      25 MHz                     40% of the period
 ==================================  =========================  ===================================
 
-``clk_core`` and ``clk_out`` must stay asynchronous to each other. Both resets may be asserted at any time and must be released cleanly, since each is released through the block's own synchronizer. ``scan_mode`` must be held low in function.
+``clk_core`` and ``clk_out`` must stay asynchronous to each other. Both resets may be asserted at any time and must be released cleanly, since each is released through the block's own synchronizer. A pulse of any width on either reset pin has the full effect listed in the reset table of the interface document, section Resets. ``scan_mode`` must be held low in function.
 
 The chip balances its own tree against the insertion delays below, from each clock pin to the registers' and macros' clock pins. They come from the clock latency reports of the release 1.0.2 views, without on-chip variation and for a sharp edge at the pin, so the chip adds its own driver's delay into the pin capacitance. The capacitance is that of the Liberty view at each corner, the pin's wire and its first buffers. These figures leave out the sg13g2_buf_4 that the block's constraints put on each clock pin, about 0.2 ns on ``clk_core`` at the slow corner, which the block's own clock-tree check includes in its insertion delay (2.771 ns for stepping A of release 1.0.2).
 

@@ -92,16 +92,16 @@ bits       field                 meaning
 
 A bit counts in ``corrected`` once for each sweep in which the column written back differs from the column read there, so a bit inverted in one sweep and restored in a later one counts twice. A bypass frame has a status word of 0x8000_0000. The exact decoding rules are in the specification, section Decoding.
 
-The output unit has an asynchronous FIFO of 8 entries. With ``out_ready`` held high, a frame takes about 290 ``clk_core`` cycles to leave, which is set by the FIFO's pointer round trip and is well inside the frame slot.
+The output unit has an asynchronous FIFO of 8 entries. With ``out_ready`` held high, a frame takes at most 300 ``clk_core`` cycles at the rated clocks from its first beat to its last, which is set by the FIFO's pointer round trip and is well inside the frame slot.
 
 Memory test access
 ------------------
 
 Test access reaches one of the ten macros at a time, from ``clk_core``, through the wrappers' request path.
 
-1. Raise ``bist_en`` and hold it. A frame whose header was already accepted is received in full, and then ``in_ready`` stays low. Frames already accepted are decoded and sent to the output FIFO.
-2. ``bist_ready`` rises once every frame slot is empty, at the earliest on the fifth rising edge after the edge that samples ``bist_en`` high. A frame header accepted up to the edge at which ``in_ready`` falls holds a slot and is decoded and sent before ``bist_ready`` rises. A request is carried out when ``bist_ready`` was high at the edge that samples it, and is ignored otherwise.
-3. Lower ``bist_en``. ``bist_ready`` falls on the edge after the one that samples ``bist_en`` low, both erasure-flag macros are cleared, and ``in_ready`` rises when the clear is done.
+1. Raise ``bist_en`` and hold it. Between packets, ``in_ready`` falls on the edge after the one that samples ``bist_en`` high. A frame whose header was already accepted is received in full, and then ``in_ready`` stays low. Frames already accepted are decoded and sent to the output FIFO.
+2. ``bist_ready`` rises once every frame slot is empty and no erasure-store clear is running, at the earliest on the fourth rising edge after the edge that samples ``bist_en`` high. A frame header accepted up to the edge at which ``in_ready`` falls also holds a slot. A slot is empty once the information rows of its frame have been read into the output FIFO, so up to ten beats of the last frame can still be waiting at the output when ``bist_ready`` rises. A request is carried out when ``bist_ready`` was high at the edge that samples it, and is ignored otherwise.
+3. Lower ``bist_en``. ``bist_ready`` falls on the edge after the one that samples ``bist_en`` low, both erasure-flag macros are cleared, and ``in_ready`` rises when the clear is done. When ``bist_en`` is sampled low before ``bist_ready`` rises, ``bist_ready`` stays low and no clear is made.
 
 =============  =========================  =================================  ===================================
 ``bist_sel``   target                     write (``bist_we``)                read (``bist_re``)
@@ -120,18 +120,18 @@ Leaving test access clears the erasure-flag macros but not the frame store, whos
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer of their own domain, so the logic leaves reset on the second rising edge of its clock after the pin rises. Each reset is also carried into the other domain through a synchronizer, where it acts as a synchronous flush. No logic of a running domain is cleared asynchronously by the other domain's reset.
+Both resets are asserted asynchronously and released through a synchronizer of their own domain, so the logic leaves reset on the second rising edge of its clock after the pin rises. Each reset is also carried into the other domain through a synchronizer, where it acts as a synchronous flush. No logic of a running domain is cleared asynchronously by the other domain's reset. A reset pulse of any width has the effects in the table.
 
 ============================  ========================================================================
 event                         effect
 ============================  ========================================================================
 ``rst_core_n`` asserted       ``in_ready`` and ``bist_ready`` fall at once. Every frame in the block is dropped, accepted frames that were not yet sent included. Configuration returns to its reset values. The output domain sees the reset within three ``clk_out`` cycles, drops the frame it is sending, and lowers ``out_valid`` on a ``clk_out`` edge.
 ``rst_core_n`` released       Both erasure-flag macros are cleared (256 cycles), and then ``in_ready`` rises, at the earliest 258 cycles after the pin rises. The first accepted beat can be a frame header.
-``rst_out_n`` asserted        ``out_valid`` falls at once. The core domain sees the reset within three ``clk_core`` cycles, drops the frame that the output unit is reading or sending, and frees its slot. Frames that were decoded but not yet started are kept. Input and decoding go on.
+``rst_out_n`` asserted        ``out_valid`` falls at once. The core domain sees the reset within three ``clk_core`` cycles. It drops the frame being sent and the frame being read into the FIFO, which can be the next decoded frame with no beat sent yet, and frees the slot of the frame being read. Frames that were decoded but not yet started are kept. Input and decoding go on.
 ``rst_out_n`` released        After the core domain has seen the release, the next kept frame is sent from its first beat. The first beat can be taken in the first ``clk_out`` cycle in which ``out_valid`` is high.
 ============================  ========================================================================
 
-No beat of a dropped frame leaves after the reset that dropped it, and no frame is sent twice. ``out_valid`` stays low until both domains are out of reset and the FIFO has been flushed on both sides.
+After ``rst_core_n`` falls, beats of the frame being sent can still be transferred until ``out_valid`` falls, at most three ``clk_out`` edges later. Once ``out_valid`` has fallen at either reset, no beat of a dropped frame leaves, and no frame is sent twice. ``out_valid`` stays low until both domains are out of reset and the FIFO has been flushed on both sides.
 
 Requests that meet
 ------------------
