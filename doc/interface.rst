@@ -70,7 +70,7 @@ After reset the iteration limit is 2 and bypass is off. A configuration packet a
 
 Data beat 8r + k of a frame (r = 0 to 31, k = 0 to 7) carries row r, columns 32k to 32k + 31, with column 32k + i in bit i. A row is lost when ``in_lost`` is high on any of its eight data beats. ``in_lost`` is not read on header beats. The data of a lost row is stored as it arrives and is treated as erased.
 
-``in_ready`` is low while ``rst_core_n`` is asserted, for the erasure-store clear after every release of ``rst_core_n`` and after test access ends (at least 256 cycles), between packets while test access is requested or active, while a frame header waits for a free frame slot, and for single cycles in which a write-back occupies the frame store's write port. Between packets ``in_ready`` is high only when a frame header could be accepted, so configuration beats and discarded beats wait as a header would.
+``in_ready`` is low while ``rst_core_n`` is asserted, for the erasure-store clear after every release of ``rst_core_n`` and after test access ends (at least 256 cycles), between packets while test access is requested or active, while a frame header waits for a free frame slot, and for single cycles in which a write-back occupies the frame store's write port. While the source holds back the last data beat of a frame and no header could be accepted, ``in_ready`` is also low in every other cycle until that beat is taken, since the beat could have been on its way in each cycle in which ``in_ready`` was high. Inside a frame ``in_ready`` is never low for two cycles in a row. Between packets ``in_ready`` is high only when a frame header could be accepted, so configuration beats and discarded beats wait as a header would.
 
 A frame header is accepted only when a frame slot is free and the erasure-flag macro that the frame will use has been cleared by the frame two ahead of it. A frame that arrives while the slot it needs is busy waits with ``in_ready`` low on its header beat.
 

@@ -934,7 +934,7 @@ def all_cases():
         config_case(),
         mixed_case("core_reset", "22 frames of mixed patterns for the core reset run and its placed link drops", 505, 22),
         mixed_case("out_reset", "52 frames of mixed patterns for the output reset run and its short reset pulses", 606, 52),
-        mixed_case("backpressure", "10 frames of mixed patterns against output backpressure", 707, 10),
+        mixed_case("backpressure", "22 frames of mixed patterns against output backpressure and with the last data beat late", 707, 22),
         bist_case(),
         heavy_case(),
         erasures_case(),

@@ -30,6 +30,12 @@ module delavan_tb;
   localparam real LINK_MARGIN = 1.0;
   localparam real LINK_WINDOW = 1.0;
   localparam int OUT_PULSES = 40;
+  localparam int LATE_FIRST = 12;
+  localparam int LATE_STALLED = 6;
+  localparam int LATE_PAUSED = 4;
+  localparam longint LATE_HEADER_CYCLES = 432;
+  localparam int LATE_SHIFT_BEAT = 40;
+  localparam int LATE_BIST_FRAME = 2;
   localparam int PULSE_WIDTHS = 8;
   localparam int PULSE_PHASES = 8;
 
@@ -161,6 +167,14 @@ module delavan_tb;
   int     input_stall_max = 0;
   int     frame_ready_low = 0;
   int     frame_ready_low_max = 0;
+
+  // late last data beats
+  bit     late_test = 1'b0;
+  bit     bubble_before_last [MAX_FRAMES];
+  int     bubbles_made = 0;
+  longint header_release = 0;
+  int     last_beat_stalls = 0;
+  int     shift_left = 0;
   bit     clear_watch = 1'b0;
   longint clear_from = 0;
   longint clear_min = CLEAR_MIN;
@@ -317,6 +331,11 @@ module delavan_tb;
     end
 
     if (transfer) accept_beat();
+    if (rst_core_n && in_valid && !transfer && data_left == 1) begin
+      if (late_frame(accepted_frame[accepted_total - 1]) == 1) last_beat_stalls++;
+      if (late_frame(accepted_frame[accepted_total - 1]) != 0 && frame_ready_low == 0)
+        $display("note: %t: last data beat of frame %0d refused", $realtime, accepted_frame[accepted_total - 1]);
+    end
     if (schedule_check) schedule_step();
     if (in_valid && !transfer) input_stall++;
     else input_stall = 0;
@@ -443,6 +462,10 @@ module delavan_tb;
       if (bist_en_high_cycles > 3)
         core_error($sformatf("packet beat %0d accepted while test access is requested", in_index));
       if (beat[34]) begin
+        // the second frame of each late pair follows the first by a fixed time, so that its last
+        // data beats arrive during the first frame's sweeps
+        if (late_frame(frame_of_beat[in_index] + 1) == 1 && (frame_of_beat[in_index] + 1 - LATE_FIRST) % 2 == 1)
+          header_release = core_cycle + LATE_HEADER_CYCLES;
         accepted_frame[accepted_total] = frame_of_beat[in_index];
         accepted_total++;
         accepted_since_reset++;
@@ -502,6 +525,12 @@ module delavan_tb;
     return ((cycle - line_start) * LINE_BEATS) / LINE_CYCLES + 1;
   endfunction
 
+  // 1 for a late frame that meets write-back stalls, 2 for one whose source pauses before its last data beat
+  function automatic int late_frame(input int frame);
+    if (!late_test || frame < LATE_FIRST || frame >= LATE_FIRST + LATE_STALLED + LATE_PAUSED) return 0;
+    return frame < LATE_FIRST + LATE_STALLED ? 1 : 2;
+  endfunction
+
   task automatic drive_input(input bit transfer);
     bit offer;
     offer = 1'b0;
@@ -512,6 +541,28 @@ module delavan_tb;
         default: offer = 1'b1;
       endcase
       if (in_index == held_header) offer = 1'b0;
+      if (in_lines[in_index][34] && core_cycle + 1 < header_release) offer = 1'b0;
+      // the first frame of each late pair waits for an empty block
+      if (in_lines[in_index][34] && late_frame(frame_of_beat[in_index]) == 1
+          && (frame_of_beat[in_index] - LATE_FIRST) % 2 == 0 && !(accepted_total == out_next && out_beat == 0))
+        offer = 1'b0;
+      // pauses of 0 to 2 cycles well before the end move a frame's beats against the write-back
+      // stalls, which fall every four cycles during a sweep, and take three beats
+      if (transfer && data_left == LATE_SHIFT_BEAT && late_frame(accepted_frame[accepted_total - 1]) == 1)
+        shift_left = (accepted_frame[accepted_total - 1] - LATE_FIRST) / 2;
+      if (shift_left > 0) begin
+        shift_left--;
+        offer = 1'b0;
+      end
+
+      // one cycle's pause of the source just before the last data beat
+      if (transfer && data_left == 1 && bubble_before_last[accepted_frame[accepted_total - 1]]) begin
+        bubble_before_last[accepted_frame[accepted_total - 1]] = 1'b0;
+        bubbles_made++;
+        offer = 1'b0;
+        $display("note: %t: source pauses before the last data beat of frame %0d", $realtime,
+                 accepted_frame[accepted_total - 1]);
+      end
       {in_lost, in_first, in_data} = in_lines[in_index][33:0];
     end else begin
       {in_lost, in_first, in_data} = '0;
@@ -1159,6 +1210,15 @@ module delavan_tb;
     bist_read(4'd10, 8'd0);
     bist_read(4'd8, 8'd3);
 
+    // test access requested two beats before a last data beat that the source then holds back a cycle
+    bubble_before_last[LATE_BIST_FRAME] = 1'b1;
+    wait (accepted_total == LATE_BIST_FRAME + 1 && data_left == 3);
+    $display("note: %t: bist_en raised with 3 data beats of frame %0d to come", $realtime, LATE_BIST_FRAME);
+    bist_enter(1'b1);
+    bist_read(4'd10, 8'd0);
+    bist_leave();
+    if (bubbles_made != 1) main_error("the source pause before the last data beat was not made");
+
     wait (accepted_total > trigger && data_left > 0 && data_left <= DATA_BEATS - 100);
     @(negedge clk_core);
     $display("note: %t: bist_en raised with frame %0d half received", $realtime, trigger);
@@ -1246,6 +1306,9 @@ module delavan_tb;
       main_error($sformatf("%0d frames dropped at two output resets and %0d pulses", frames_dropped, OUT_PULSES));
     if (out_long_stalls && long_stalls_done != 3) main_error("long output stalls did not all happen");
     if (bist_test && core_reset_count != 2) main_error("the core reset after test access did not happen");
+    if (late_test && bubbles_made != LATE_PAUSED)
+      main_error($sformatf("%0d of %0d source pauses before a last data beat made", bubbles_made, LATE_PAUSED));
+    if (late_test && last_beat_stalls == 0) main_error("no write-back stall met a last data beat");
     if (bist_test && bist_reads_checked < 5000)
       main_error($sformatf("only %0d test reads checked", bist_reads_checked));
     $display("frames: %0d accepted, %0d checked, %0d dropped; longest input stall %0d cycles, %0d inside a frame",
@@ -1297,7 +1360,10 @@ module delavan_tb;
     if (!$value$plusargs("out_lead_ns=%f", out_lead)) out_lead = 0.0;
     if (!$value$plusargs("reset_latency_ns=%f", reset_latency)) reset_latency = 0.0;
     void'($urandom(seed));
-    for (int f = 0; f < MAX_FRAMES; f++) frame_done_cycle[f] = -1;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_done_cycle[f] = -1;
+      bubble_before_last[f] = 1'b0;
+    end
 
     // an if chain, since Icarus takes the first item of a case on strings
     if (test_name == "workload") begin
@@ -1321,6 +1387,9 @@ module delavan_tb;
     end else if (test_name == "backpressure") begin
       out_random_stalls = 1'b1;
       out_long_stalls = 1'b1;
+      late_test = 1'b1;
+      for (int f = LATE_FIRST + LATE_STALLED; f < LATE_FIRST + LATE_STALLED + LATE_PAUSED; f++)
+        bubble_before_last[f] = 1'b1;
     end else if (test_name == "bist") begin
       bist_test = 1'b1;
     end else if (test_name == "solve") begin
