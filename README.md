@@ -14,7 +14,7 @@ The output unit now loads `out_data` only while the output link holds, and clear
 
 Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 918 of stepping A's 56,176 cells (1.63%, against 3%), and its sign-off holds the frozen check's count of added, resized and moved cells (1,024) to 3% of stepping A's placed instances by a goal. `make views-b` writes its own hand-off views.
 
-Earlier releases are rebuilt by checking out their own commits, 454d82e for release 1.0.2, 4fe1260 for release 1.0.1 and 10e47e7 for release 1.0, and running `make -j2 release THREADS=8` in a clean clone with the locked limits of that release beside it. Main no longer has the targets `gds-1-0-1` and `functional-eco`, which rebuilt release 1.0.1's stepping A and release 1.0.2's functional ECO on it. They were removed with `eco/functional`, since release 1.1 builds stepping A anew from the fixed RTL.
+Earlier releases are rebuilt by checking out their own commits, 454d82e for release 1.0.2, 4fe1260 for release 1.0.1 and 10e47e7 for release 1.0, and running `make -j2 release THREADS=8` in a clean clone with the locked limits of that release beside it. Main no longer has the targets `gds-1-0-1` and `functional-eco`, which rebuilt release 1.0.1's stepping A and release 1.0.2's functional ECO on it, since release 1.1 builds stepping A anew from the fixed RTL. The functional ECO's scripts and release 1.0.1's output unit stay in `eco/functional`, outside the build and CI. They run at commit 454d82e, where `make functional-eco` calls them.
 
 Closed in release 1.0.2:
 - DR-27: `out_data` no longer changes at the edge where a core reset drops the link, and both markers are low while `out_valid` is low.
