@@ -6,13 +6,13 @@ set cts_pad_buffer sg13g2_dlygate4sd1_1
 # the macro pins take a delay cell after their gates, which keeps a macro
 # from leading its registers, whose leaf buffers each drive eight clock pins
 set macro_clock_buffer sg13g2_dlygate4sd1_1
-# a gate or pad buffer serves at most 24 registers, three leaf buffers, within 120 um
+# a gate or pad buffer serves at most 32 registers, four leaf buffers, within 160 um
 # (width plus height), so that its delay varies little with its load
-set cts_group_size 24
-set cts_group_span 120.0
-# the top tree's leaf buffers drive at most 6 gates or pad buffers, with the stronger buf_4
+set cts_group_size 32
+set cts_group_span 160.0
+# the top tree's leaf buffers drive at most 6 gates or pad buffers
 set cts_top_cluster_size 6
-set cts_top_leaf_buffer sg13g2_buf_4
+set cts_top_leaf_buffer sg13g2_buf_2
 set block [ord::get_db_block]
 set db [ord::get_db]
 set leaf_master [$db findMaster $cts_leaf_buffer]
