@@ -116,12 +116,24 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 0 (router and KLayout deck)
      - 904,591 (A), 912,150 (B) routed
      - ``release_1_0_2.rst``, ``gatesim_sdf.rst``
+   * - release 1.1, run 5
+     - 3ba3c23 (RTL 5b02f1f), tree settings of 41254be
+     - both steppings from synthesis with the repaired RTL, ``signoff run --record`` on each, own checks
+     - +0.105 (A), +0.147 (B)
+     - 0
+     - +0.055 (A), +0.036 (B)
+     - 0
+     - 0 (router and KLayout deck)
+     - 864,505 (A), 874,392 (B) routed
+     - ``release_1_1_repairs.rst``
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit e3fd1b4. It holds the changes that the first full pass called for: the two-stage bit count in the column decoder (752b2c2), the test-access grant that waits for a header in flight (0e24b41, found by the bench) and the registered one-error locators of the row lane (e3fd1b4, from the sign-off setup miss). Later RTL changes need a reason from a report, a review or a failing test, recorded with the change.
 
-Three changes followed the freeze. Commit f90187e loads ``out_data`` only while the output link holds and clears the markers while it is down, because the gate-level runs with delays showed ``out_data`` changing at the edge where a core reset drops the link (DR-27). It reached the layout as a functional ECO on release 1.0.1's stepping A (``release_1_0_2.rst``). Commit f2f40b2 loads the output register only from a written FIFO slot, because the gate-level runs with delays showed it taking a slot that the core was writing (``gatesim_sdf.rst``, DR-25). Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
+Commit 5b02f1f repairs three faults found against the interface document, each with a bench test that failed before it (``release_1_1_repairs.rst``): the output link's handshake after a short ``rst_out_n`` pulse, ``in_ready`` for a frame's last data beat after a stall or a source pause, and the mask read's return. Release 1.1's clock-gating enables (3f6764f, 1e4a1a5) are recorded in ``release_1_1.rst``.
 
-``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of both steppings of release 1.0.2 (``delavan`` and ``delavan_b``), from the ``--record`` runs of the release clone at 454d82e, which the sign-off check ``record`` compares with later runs. The figures of releases 1.0 and 1.0.1 are in their records.
+Three changes followed the freeze before release 1.1. Commit f90187e loads ``out_data`` only while the output link holds and clears the markers while it is down, because the gate-level runs with delays showed ``out_data`` changing at the edge where a core reset drops the link (DR-27). It reached the layout as a functional ECO on release 1.0.1's stepping A (``release_1_0_2.rst``). Commit f2f40b2 loads the output register only from a written FIFO slot, because the gate-level runs with delays showed it taking a slot that the core was writing (``gatesim_sdf.rst``, DR-25). Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of both steppings of run 5 (``delavan`` and ``delavan_b``), which the sign-off check ``record`` compares with later runs. Release 1.0.2's are kept in ``signoff_1_0_2.csv``, and the figures of releases 1.0 and 1.0.1 are in their records.

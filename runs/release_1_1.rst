@@ -328,6 +328,7 @@ Of the 36 checks masked in the slow ``core_reset`` run, 20 are setup checks of a
 Open
 ----
 
-- ``clock_power_mw`` misses its goal by 0.03 to 0.08 mW, and the tree's skew passed on run 2 (0.585 ns) but not on run 3 (0.757 ns). Both wait for the top tree's branches by region and fewer gate copies.
-- ``runs/signoff.csv`` still holds release 1.0.2's figures, so ``record`` fails until the release run records release 1.1.
-- The hand-off views, their read-back, the gate-level runs beyond the four above, and the release run from a clean clone were not run.
+Run 5, the layout of the repaired RTL with gate copies for 32 registers within 160 um and ``sg13g2_buf_2`` top-tree leaves, is recorded in ``release_1_1_repairs.rst``. Its stepping A meets the clock power goal (11.45 mW) and its sign-off passes. What stays open:
+
+- The routed ``clk_core`` skew is 0.608 ns on run 5's stepping A and 0.635 ns on its stepping B, against 0.6 ns. The top tree's branches by region are not made.
+- The hand-off views, their read-back, the gate-level runs with delays on run 5, and the release run from a clean clone were not run.

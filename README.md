@@ -6,13 +6,13 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 ## Status
 
-Main is building release 1.1, a new implementation of stepping A with clock gates inserted by synthesis, a designed clock tree without dummy loads, spare-cell islands and via stacks on the rails along the macro halos, with stepping B redone on it (`runs/release_1_1.rst`). It is not signed off. The first full sign-off of the new stepping A (run 2, commit f4426b0) passed every check but the project's clock power goal, 14.03 mW against 14, and the release record, which still holds release 1.0.2's figures. It drew 39.60 mW at the bench workload against 71.80 mW, with 0.058% of static drop against 0.481%. The next run of the same tree (run 3) read 0.757 ns of `clk_core` skew against 0.6, from a top-tree branch that crosses the flag macros, so the tree needs branches by region before the release run. Stepping B redone on run 3 touched 1,162 of 51,875 instances by sign-off's count and passed every check but the release record, and the gate-level `core_reset` and `workload` runs with delays passed on run 3 at both corners. The figures in the table below are release 1.0.2's until release 1.1 replaces them.
+Main builds release 1.1, a new implementation of stepping A with clock gates inserted by synthesis, a designed clock tree without dummy loads, spare-cell islands and via stacks on the rails along the macro halos, with stepping B redone on it (`runs/release_1_1.rst`). Release 1.1 has not been made. Its latest layout, run 5, carries the repairs of the output link's handshake, the input unit's last data beat and the mask read (`runs/release_1_1_repairs.rst`). Run 5 was laid out at commit 3ba3c23 with the clock-tree settings of 41254be, and both steppings were signed off with `--record`. Stepping A ended in SIGNOFF PASS, with 37.16 mW at the bench workload (11.45 mW on the clock network) against 71.80 mW in release 1.0.2. Stepping B touched 1,066 of 51,681 cells by its own count. The project's own checks pass but for the `clk_core` skew of 0.608 ns against 0.6 ns. The table below gives run 5's figures. The gate-level runs with delays, the hand-off views and their read-back were not run on run 5.
 
 Release 1.0.2 is signed off, at commit 454d82e. It takes the fix of DR-27 into release 1.0.1's stepping A as a functional ECO and redoes stepping B on the result. A clean clone at 454d82e, with an empty build folder and the locked limits beside it, ran `make -j2 release THREADS=8 SIGNOFF_ARGS=--record` as one command. Each stepping's `--record` run and its release run end in SIGNOFF PASS, and `make checks checks-b` and the views' read-back passed. `runs/release_1_0_2.rst` records the runs, and the figures below come from them. Later commits change only the records, the gate-level scripts and the bench's link-drop window under a plusarg that the RTL runs leave at zero.
 
 The output unit now loads `out_data` only while the output link holds, and clears `out_first` and `out_last` while it is down (f90187e). Run `core_reset` places three link drops against `clk_out` with a word waiting in the FIFO, so it fails on release 1.0.1's output unit and passes on the fix. Three `sg13g2_nor2b_1` gates (`eco/functional` at that commit) carry the change into release 1.0.1's routed database. They take fill sites, move no cell, and leave every slack, slew, power and drop figure of release 1.0.1 as it was. Stepping A's sign-off compares the layout with release 1.0.1's database (`[frozen]`: ports, clock tree, placement, pins, pin order and outline) and with the synthesis of the fixed RTL (`equiv`), and a goal holds the cells that the ECO adds, resizes and moves to 10.
 
-Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. It touched 918 of stepping A's 56,176 cells (1.63%, against 3%), and its sign-off holds the frozen check's count of added, resized and moved cells (1,024) to 3% of stepping A's placed instances by a goal. `make views-b` writes its own hand-off views.
+Stepping B is an ECO on stepping A's routed database (`eco/stepping_b`), with 60 ps of hold uncertainty and a maximum transition of 0.8 ns. Its sign-off holds the frozen check's count of added, removed, resized and moved cells to 3% of the placed instances of the stepping A database it starts from, which the goal `touched_instances_pct` derives in the run. In release 1.0.2 it touched 918 of stepping A's 56,176 cells (1.63%). `make views-b` writes its own hand-off views.
 
 Earlier releases are rebuilt by checking out their own commits, 454d82e for release 1.0.2, 4fe1260 for release 1.0.1 and 10e47e7 for release 1.0, and running `make -j2 release THREADS=8` in a clean clone with the locked limits of that release beside it. Main no longer has the targets `gds-1-0-1` and `functional-eco`, which rebuilt release 1.0.1's stepping A and release 1.0.2's functional ECO on it, since release 1.1 builds stepping A anew from the fixed RTL. The functional ECO's scripts and release 1.0.1's output unit stay in `eco/functional`, outside the build and CI. They run at commit 454d82e, where `make functional-eco` calls them.
 
@@ -21,37 +21,38 @@ Closed in release 1.0.2:
 - DR-28: the bench's count of `clk_out` edges into a core reset, which failed runs with the two clock leads 2 ns or more apart, starts at the assertion.
 - The gate-level runs with delays start every register and memory from random values of a named seed, count any unknown value after the start as a failure, and window the timing checks that an asynchronous core-reset assertion reaches (`runs/gatesim_sdf.rst`).
 
-Open:
-- Gate-level runs with delays: every run passed, stepping A's nine runs at both corners with seeds 1 and 2 and stepping B's with seed 1. The second seed on stepping B (apart from the slow `core_reset`), the typical corner and the `limits` and `solve` runs were not run (`runs/gatesim_sdf.rst`). That registers without reset are loaded again before a result reads them rests on two seeds, not on a proof.
+Open on main (run 5):
+- The `clk_core` skew is 0.608 ns against the project's 0.6 ns (`scripts/clock_tree.tcl`). The top tree does not yet branch by region, so some branches cross the macro rows.
+- Release 1.1 itself: the release run from a clean clone, the hand-off views and their read-back, and the gate-level runs with delays on both steppings were not run on run 5. The gate-level figures above and in `runs/gatesim_sdf.rst` are release 1.0.2's.
 - DRC inside the kit's SRAMs, which sign-off reads as black boxes, and the kit's density rules, since the block has no fill.
-- The Metal1 rails along the macros' halo edges have no via stack over the macros and carry the worst static drop (0.481%, within the block's 1%). Stacks there need a new power grid and layout, which were left for a later release.
+- Three mutants survive in control logic (17 of 20 caught). They are the cases answered in the design review as DR-20, DR-22 and DR-23.
 
-The RTL was frozen at commit e3fd1b4. Three later changes came from runs: commit a48a3c3 from the second pass's setup report, and commits f2f40b2 and f90187e from the gate-level runs with delays. All are recorded in `runs/README.rst`.
+The RTL was frozen at commit e3fd1b4. Later changes came from runs, reviews and failing tests: commit a48a3c3 from the second pass's setup report, commits f2f40b2 and f90187e from the gate-level runs with delays, the clock-gating enables of release 1.1 (3f6764f, 1e4a1a5), and commit 5b02f1f, which repairs the output link's handshake, the last data beat after a stall and the mask read, each with a bench test that failed before it. All are recorded in `runs/README.rst` and the run records.
 
-The design has 36,587 cells after synthesis, 11% over the specification's estimate of about 33,000, with ROW_LANES = 4. That is release 1.0.1's synthesis, which the layout keeps with the ECO's three gates. The fixed RTL synthesizes to 36,697 cells, and that netlist serves only the equivalence check. Nothing was added or removed to move that figure. The locked limits give a planned size of 44,000 cells, so the sign-off size check allows up to 66,000 (1.5 times it), twice the estimate. That bar is looser than the estimate, and the table below measures the design against the estimate. The locked limits also hold the die to 2,581,000 um², the outline of the third full pass at RTL freeze.
+The design has 31,497 cells after synthesis in run 5, 4.6% under the specification's estimate of about 33,000, with ROW_LANES = 4. Release 1.0.2 had 36,587. The difference comes mostly from clock gating. Synthesis puts 5,976 of the 6,271 flip-flops behind 191 inserted gates (211 with the RTL's own), which take the place of their enable multiplexers. Nothing was added or removed to move that figure. The locked limits give a planned size of 44,000 cells, so the sign-off size check allows up to 66,000 (1.5 times it), twice the estimate. That bar is looser than the estimate, and the table below measures the design against the estimate. The locked limits also hold the die to 2,581,000 um², the outline of the third full pass at RTL freeze.
 
 | target | specification | stepping A | stepping B | run |
 | --- | --- | --- | --- | --- |
-| clk_core period | 7.1428 ns (140 MHz) | setup +0.064 ns at slow | +0.287 ns at slow | release 1.0.2 sign-off |
-| clk_out period | 8.0 ns (125 MHz) | met | met | release 1.0.2 sign-off |
-| hold, both modes | 40 ps uncertainty (A), 60 ps (B), slow and fast | +0.071 ns (fast) | +0.051 ns (fast) | release 1.0.2 sign-off |
-| scan shift | 25 MHz | setup +4.897 ns; 8 chains shift correctly | +5.009 ns; 8 chains shift | release 1.0.2 sign-off, `make checks` |
-| maximum transition | 1.2 ns (A), 0.8 ns (B) | worst 1.115 ns | worst 0.716 ns | release 1.0.2 sign-off |
+| clk_core period | 7.1428 ns (140 MHz) | setup +0.105 ns at slow | +0.147 ns at slow | run 5 sign-off |
+| clk_out period | 8.0 ns (125 MHz) | met | met | run 5 sign-off |
+| hold, both modes | 40 ps uncertainty (A), 60 ps (B), slow and fast | +0.055 ns (fast) | +0.036 ns (fast) | run 5 sign-off |
+| scan shift | 25 MHz | setup +5.387 ns; 8 chains shift correctly | +5.388 ns; 8 chains shift | run 5 sign-off, `make checks checks-b` |
+| maximum transition | 1.2 ns (A), 0.8 ns (B) | worst 1.154 ns | worst 0.761 ns | run 5 sign-off |
 | frame slot | at most 640 cycles, two iterations | 585 cycles | same RTL | bench run `workload` |
 | line rate | 257 beats in 640 cycles | kept up, 640 cycles a frame | same RTL | bench run `linerate` |
-| insertion delay | at most 3.0 ns a clock | clk_core 2.771 ns, clk_out 1.092 ns (slow) | 2.807 ns, 1.054 ns | `scripts/clock_tree.tcl`, release 1.0.2 |
-| clock skew | at most 0.6 ns a clock | clk_core 0.502 ns, clk_out 0.144 ns (slow) | 0.521 ns, 0.111 ns | `scripts/clock_tree.tcl`, release 1.0.2 |
-| macro clock lead | at most 0.2 ns | 0.036 ns | 0.045 ns | `scripts/clock_tree.tcl`, release 1.0.2 |
-| hold buffers | under 8% of cell area | 3.35% | 3.33% | `scripts/hold_buffers.tcl`, release 1.0.2 |
-| utilization | 52% at the floorplan, under 65% routed | 51.97%, 63.23% | 63.54% routed | `scripts/utilization.tcl`, release 1.0.2 |
-| ECO size | at most 3% of instances | functional ECO: 3 cells added, goal at most 10 | 918 of 56,176 (1.63%), sign-off count 1,024 of 1,681 | sign-off `frozen` and goals, release 1.0.2 |
+| insertion delay | at most 3.0 ns a clock | clk_core 2.483 ns, clk_out 1.369 ns (slow) | 2.494 ns, 1.370 ns | `scripts/clock_tree.tcl`, run 5 |
+| clock skew | at most 0.6 ns a clock | clk_core 0.608 ns (fails), clk_out 0.444 ns (slow) | 0.635 ns (fails), 0.444 ns | `scripts/clock_tree.tcl`, run 5 |
+| macro clock lead | at most 0.2 ns | 0.112 ns | 0.112 ns | `scripts/clock_tree.tcl`, run 5 |
+| hold buffers | under 8% of cell area | 3.23% | 3.19% | `scripts/hold_buffers.tcl`, run 5 |
+| utilization | under 65% routed | 50.04% at the floorplan, 61.61% routed | 62.01% routed | `scripts/utilization.tcl`, run 5 |
+| ECO size | at most 3% of instances | .. | 1,066 of 51,681 (2.06%) by the ECO's count, 1,237 (2.39%) by sign-off's | sign-off `frozen` and goals, run 5 |
 | outline | 3:2 rectangle | die 1,967.04 x 1,311.66 um | frozen | third full pass |
-| static IR drop | 3% a rail, 1% of it the block's | 0.353% VDD, 0.481% VSS | 0.353%, 0.481% | sign-off `ir` and goal, release 1.0.2 |
-| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | clean | release 1.0.2 sign-off |
-| cells | about 33,000 | 36,587 in the layout's synthesis (11% over), 36,697 in the fixed RTL's | same netlist and buffers | `1_synth` and sign-off `size`, release 1.0.2 |
-| power at the workload | .. | 71.80 mW | 71.88 mW | sign-off `power`, release 1.0.2 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 75% | same RTL | sign-off `mutants`, release 1.0.2 |
-| coverage | 90% of lines and branches | 92.3%, 96.7% | same RTL | sign-off `coverage`, release 1.0.2 |
+| static IR drop | 3% a rail, 1% of it the block's | 0.046% VDD, 0.042% VSS | 0.050%, 0.042% | sign-off `ir` and goal, run 5 |
+| DRC, LVS, routing, antennas | clean | clean (macros as the kit's black boxes) | clean | run 5 sign-off |
+| cells | about 33,000 | 31,497 after synthesis (4.6% under) | same netlist and buffers | `1_synth` and sign-off `size`, run 5 |
+| power at the workload | at most 58 mW, clock network at most 14 mW (project goals) | 37.16 mW, clock 11.45 mW | 37.28 mW, clock 11.47 mW | sign-off `power` and goals, run 5 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 85% | same RTL | sign-off `mutants`, run 5 |
+| coverage | 90% of lines and branches | 92.5%, 97.3% | same RTL | sign-off `coverage`, run 5 |
 
 ## Layout of the repository
 
