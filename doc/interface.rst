@@ -46,13 +46,13 @@ Input stream
 
 The input stream carries packets. A packet starts with a header beat, marked by ``in_first``, whose top byte is the tag.
 
-=========  ===========  ======================================================================
-tag        packet       content
-=========  ===========  ======================================================================
-``0xA5``   frame        header beat followed by exactly 256 data beats
+=========  =============  ======================================================================
+tag        packet         content
+=========  =============  ======================================================================
+``0xA5``   frame          header beat followed by exactly 256 data beats
 ``0xC3``   configuration  header beat only, with the fields below
-other      ..           the beat is discarded
-=========  ===========  ======================================================================
+other      ..             the beat is discarded
+=========  =============  ======================================================================
 
 A beat that arrives between packets with ``in_first`` low is discarded. Inside a frame the 256 beats after the header are data, whatever ``in_first`` says, so a frame can never be cut short. Bits 23 to 0 of a frame header are ignored.
 
@@ -138,14 +138,14 @@ Requests that meet
 
 The block resolves every collision on a shared resource itself. None of them changes a result at the ports.
 
-===========================================================  =================================================================
-requests                                                     outcome
-===========================================================  =================================================================
-input row-slice write and sweep write-back on port B         the write-back is made; the input beat waits in the skid buffer and ``in_ready`` falls for that cycle
-sweep tile-column read and output row-slice read on port A   the sweep read is made; the output read waits for the next free cycle
-correction queue against a sweep on ``ef0`` or ``ef1``       the queue drains completely before a sweep starts; a sweep never waits
-two queued writes to one erasure-flag word                   made in successive cycles, never in one cycle on both ports; the order is free, since each only sets bits
+============================================================  =================================================================
+requests                                                      outcome
+============================================================  =================================================================
+input row-slice write and sweep write-back on port B          the write-back is made; the input beat waits in the skid buffer and ``in_ready`` falls for that cycle
+sweep tile-column read and output row-slice read on port A    the sweep read is made; the output read waits for the next free cycle
+correction queue against a sweep on ``ef0`` or ``ef1``        the queue drains completely before a sweep starts; a sweep never waits
+two queued writes to one erasure-flag word                    made in successive cycles, never in one cycle on both ports; the order is free, since each only sets bits
 arrival corrections against the frame two ahead on one macro  the frame header waits until that frame's last clear, so no arrival write meets a sweep of another frame
-test access against traffic                                  test requests are carried out only once every slot is empty, and traffic resumes only after the clear that follows
+test access against traffic                                   test requests are carried out only once every slot is empty, and traffic resumes only after the clear that follows
 configuration packet against a frame in decoding              the frame keeps the settings copied at its header
-===========================================================  =================================================================
+============================================================  =================================================================
