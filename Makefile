@@ -14,7 +14,7 @@ SETUP := flow/delavan/setup.tcl flow/lib/kit.tcl
 ROUTE := flow/delavan/route.tcl
 OPENROAD := openroad -no_init -exit
 
-.PHONY: views views-b power-sources ci ci-model ci-function ci-early ci-xprop synth floorplan global-place resize place cts global-route route eco final gds signoff \
+.PHONY: views views-b power-sources ci ci-model ci-function ci-early ci-xprop synth floorplan global-place resize place cts global-route route skew eco final gds signoff \
 	ci-place check-constraints \
 	check-floorplan check-floorplan-negative early clean
 
@@ -70,9 +70,15 @@ route: global-route
 	  $(STAMPS)/5_1_grt $(SETUP) $(ROUTE) flow/scripts/detail_route.tcl -- \
 	  $(OPENROAD) flow/scripts/detail_route.tcl
 
-eco: route
+# the clk_core skew narrowed by swapping tree buffers, timed on the routed database's extraction
+skew: route
+	@$(STAGE) $(STAMPS)/5_3_skew $(BUILD)/5_3_skew.odb $(LOGS)/5_3_skew.log \
+	  $(STAMPS)/5_2_route $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/scripts/extract.tcl flow/scripts/clock_skew.tcl flow/scripts/clock_skew.sh -- \
+	  flow/scripts/clock_skew.sh
+
+eco: skew
 	@$(STAGE) $(STAMPS)/5_4_eco $(BUILD)/5_4_eco.odb $(LOGS)/5_4_eco.log \
-	  $(STAMPS)/5_2_route $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
+	  $(STAMPS)/5_3_skew $(SETUP) $(ROUTE) flow/delavan/func.sdc flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
 	  flow/scripts/eco.sh
 
 final: eco

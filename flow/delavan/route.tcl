@@ -2,6 +2,10 @@
 # leaves 20 ps over the later stepping's 60 ps hold uncertainty
 set tree_hold_margin 0.1
 
+# clock skew repair on the routed database: its aim for clk_core at the worse corner, inside the 0.6 ns
+# limit by what the later repair rounds and stepping B have added to the routed skew (0.03 ns in run 5)
+set clock_skew_target 0.5
+
 # global route
 # metal2 and metal3 reserved above the flat figure, since crowding there slows detailed routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

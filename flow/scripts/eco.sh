@@ -7,7 +7,7 @@ set -euo pipefail
 build=${BUILD_DIR:-build/delavan}
 rounds=4
 slew_rounds=2
-input=$build/5_2_route.odb
+input=$build/5_3_skew.odb
 rm -f $build/5_4_eco_round*.odb $build/5_4_eco_round*.spef
 for round in $(seq 1 $((rounds + slew_rounds))); do
   slew_buffers=0
