@@ -126,6 +126,16 @@ Every run that decided something has a record beside this table. Slack is in ns 
      - 0 (router and KLayout deck)
      - 864,505 (A), 874,392 (B) routed
      - ``release_1_1_repairs.rst``
+   * - release 1.1, run 6
+     - 160bb13
+     - both steppings from synthesis with the clock skew repair after routing, ``signoff run --record`` on each, own checks
+     - +0.184 (A), +0.134 (B)
+     - 0
+     - +0.070 (A), +0.047 (B)
+     - 0
+     - 0 (router and KLayout deck)
+     - 864,435 (A), 874,479 (B) routed
+     - ``clock_skew.rst``
 
 RTL freeze
 ----------
@@ -136,4 +146,4 @@ Commit 5b02f1f repairs three faults found against the interface document, each w
 
 Three changes followed the freeze before release 1.1. Commit f90187e loads ``out_data`` only while the output link holds and clears the markers while it is down, because the gate-level runs with delays showed ``out_data`` changing at the edge where a core reset drops the link (DR-27). It reached the layout as a functional ECO on release 1.0.1's stepping A (``release_1_0_2.rst``). Commit f2f40b2 loads the output register only from a written FIFO slot, because the gate-level runs with delays showed it taking a slot that the core was writing (``gatesim_sdf.rst``, DR-25). Commit a48a3c3 gives the row lane a column table for each error in phase 5 and registers the zero-match target a phase ahead, because the second pass's setup report showed the timer joining phase 4's multiplier to phase 5's capture through the one shared table (``second_full_pass.rst``).
 
-``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of both steppings of run 5 (``delavan`` and ``delavan_b``), which the sign-off check ``record`` compares with later runs. Release 1.0.2's are kept in ``signoff_1_0_2.csv``, and the figures of releases 1.0 and 1.0.1 are in their records.
+``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of both steppings of run 6 (``delavan`` and ``delavan_b``), which the sign-off check ``record`` compares with later runs. Release 1.0.2's are kept in ``signoff_1_0_2.csv``, and the figures of releases 1.0 and 1.0.1 are in their records.

@@ -328,7 +328,7 @@ Of the 36 checks masked in the slow ``core_reset`` run, 20 are setup checks of a
 Open
 ----
 
-Run 5, the layout of the repaired RTL with gate copies for 32 registers within 160 um and ``sg13g2_buf_2`` top-tree leaves, is recorded in ``release_1_1_repairs.rst``. Its stepping A meets the clock power goal (11.45 mW) and its sign-off passes. What stays open:
+Run 5, the layout of the repaired RTL with gate copies for 32 registers within 160 um and ``sg13g2_buf_2`` top-tree leaves, is recorded in ``release_1_1_repairs.rst``. Its stepping A met the clock power goal (11.45 mW) and its sign-off passed, but its routed ``clk_core`` skew, 0.608 ns on stepping A and 0.635 ns on stepping B, broke the 0.6 ns limit. Run 6 added a clock skew repair on the routed database and brought it to 0.459 ns and 0.492 ns (``clock_skew.rst``). What stays open:
 
-- The routed ``clk_core`` skew is 0.608 ns on run 5's stepping A and 0.635 ns on its stepping B, against 0.6 ns. The top tree's branches by region are not made.
-- The hand-off views, their read-back, the gate-level runs with delays on run 5, and the release run from a clean clone were not run.
+- The top tree still does not branch by region, so some branches cross the macro rows; the skew repair swaps tree buffers after routing instead.
+- The hand-off views, their read-back, the gate-level runs with delays on run 6, and the release run from a clean clone were not run.
