@@ -108,4 +108,6 @@ Own checks
 
 ``make checks`` and ``make checks-b`` on run 6 pass every check on both steppings: the four-state run, the scan shift through all eight chains, the clock tree (above), hold buffers (3.23% and 3.19%), utilization (50.04% at the floorplan, 61.60% and 62.01% routed), the stepping B counts, and the spare islands (60 islands, 1.73% and 1.72% of the logic cells, worst distance 135.6 um).
 
+``make signoff THREADS=8`` at commit 9b692e3, on run 6's databases with ``runs/signoff.csv`` holding run 6's figures, exited 0: both sign-off runs ended in SIGNOFF PASS with ``record`` passed (17 of 17 and 19 of 19 figures as recorded), and ``make checks`` and ``make checks-b`` passed every check.
+
 Not run on run 6: the gate-level runs with delays, the hand-off views and their read-back, and the release run from a clean clone.

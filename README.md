@@ -6,7 +6,7 @@ Delavan-PCD is a product-code errors-and-erasures decoder block for IHP SG13G2. 
 
 ## Status
 
-Main builds release 1.1, a new implementation of stepping A with clock gates inserted by synthesis, a designed clock tree without dummy loads, spare-cell islands and via stacks on the rails along the macro halos, with stepping B redone on it (`runs/release_1_1.rst`). Release 1.1 has not been made. Its latest layout, run 6, carries the repairs of the output link's handshake, the input unit's last data beat and the mask read (`runs/release_1_1_repairs.rst`), and a clock skew repair on the routed database, which swaps tree buffers until the `clk_core` spread is within 0.5 ns (`runs/clock_skew.rst`). Run 6 was laid out from an empty build folder at commit 160bb13 with `THREADS=8`, and both steppings were signed off with `--record`. Stepping A ended in SIGNOFF PASS, with 37.15 mW at the bench workload (11.45 mW on the clock network) against 71.80 mW in release 1.0.2. Stepping B touched 1,092 of 51,669 cells by its own count and ended in SIGNOFF PASS. The project's own checks (`make checks checks-b`) pass on both steppings, with 0.459 ns and 0.492 ns of `clk_core` skew. The table below gives run 6's figures. The gate-level runs with delays, the hand-off views and their read-back were not run on run 6.
+Main builds release 1.1, a new implementation of stepping A with clock gates inserted by synthesis, a designed clock tree without dummy loads, spare-cell islands and via stacks on the rails along the macro halos, with stepping B redone on it (`runs/release_1_1.rst`). Release 1.1 has not been made. Its latest layout, run 6, carries the repairs of the output link's handshake, the input unit's last data beat and the mask read (`runs/release_1_1_repairs.rst`), and a clock skew repair on the routed database, which swaps tree buffers until the `clk_core` spread is within 0.5 ns (`runs/clock_skew.rst`). Run 6 was laid out from an empty build folder at commit 160bb13 with `THREADS=8`, and both steppings were signed off with `--record`. Stepping A ended in SIGNOFF PASS, with 37.15 mW at the bench workload (11.45 mW on the clock network) against 71.80 mW in release 1.0.2. Stepping B touched 1,092 of 51,669 cells by its own count and ended in SIGNOFF PASS. The project's own checks (`make checks checks-b`) pass on both steppings, with 0.459 ns and 0.492 ns of `clk_core` skew, and `make signoff` on run 6's databases exits 0 with both sign-off runs' `record` checks passed. The table below gives run 6's figures. The gate-level runs with delays, the hand-off views and their read-back were not run on run 6.
 
 Release 1.0.2 is signed off, at commit 454d82e. It takes the fix of DR-27 into release 1.0.1's stepping A as a functional ECO and redoes stepping B on the result. A clean clone at 454d82e, with an empty build folder and the locked limits beside it, ran `make -j2 release THREADS=8 SIGNOFF_ARGS=--record` as one command. Each stepping's `--record` run and its release run end in SIGNOFF PASS, and `make checks checks-b` and the views' read-back passed. `runs/release_1_0_2.rst` records the runs, and the figures below come from them. Later commits change only the records, the gate-level scripts and the bench's link-drop window under a plusarg that the RTL runs leave at zero.
 
